@@ -1,0 +1,78 @@
+==============================
+Kiewa-MQD design review record
+==============================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work, with each
+reviewer working concrete cases through it. Every finding below was shown
+with a failing case and was fixed in the plan or in the Kiewa-MQD
+specification. A second review of the plan, also by reading only, gave
+findings DR-13 to DR-18. The last column names the test or run that covers
+each finding and its state in the current tree.
+
+2 Findings
+==========
+
+The findings of the first review are listed below. Every one was rated
+serious.
+
+======  ==========================================  ==========================================  ===============================================
+ID      Failing case                                Fix                                         Covered by
+======  ==========================================  ==========================================  ===============================================
+DR-01   Word [8, 8], or words [8,1] [16,2] [8,16]:  The slots of one cycle never share a bank.  Bench run ``test=conflicts``, followed by reads
+        both slots forward, skip the read and       A same-series pair issues in consecutive    of each series; issue pipeline model
+        write bank 0 at one edge, losing an update  cycles and the second forwards
+DR-02   Ascending series with a read-to-write       Write one cycle later (distance five,       Bench run ``test=workload`` (rate figure)
+        distance of four run four cycles in five    window of ten results)
+DR-03   After ``out_tready`` is low for two         A write always gets its bank; a read that   Bench run ``test=backpressure``
+        cycles, reads and writes meet in one        meets it waits one cycle
+        output bank every cycle
+DR-04   Header-only messages of sessions 1, 2, 3    Reads and AHB accesses pass through the     Bench run ``test=sequence``; message protocol
+        starve the buffered write; a logon write    write buffer; a logon write replaces the    model
+        is overwritten by an older header update    buffered value
+DR-05   An AHB limit write meets an S1 read; an     The write takes a cycle in which S1 reads   Bench run ``test=ahb_traffic``
+        entry waiting in S2 sees the next row       nothing; S2 keeps its limits data
+DR-06   ``hresetn`` one cycle after a request:      Either reset clears both ends; each end     Bench run ``test=resets``
+        the core writes twice, then returns stale   leaves reset after the other has seen it;
+        data                                        a pending access ends with ERROR
+DR-07   Core reset in mid-message: ``in_tready``    ``in_tready`` falls with the reset; the     Bench run ``test=resets``
+        stays high for a cycle and the next word    decoder hunts for a header; sessions are
+        is parsed as a header                       swept closed; pass-through is not reset
+DR-08   A double error is overwritten by fresh      Reject with status 7, write "no quote",     Unit bench of the quote store
+        check bits as a clean wrong quote           count; every entry scrubs its series
+DR-09   Two dependent accepts in one cycle take     Removed by DR-01; loop budget stated;       Placed timing of the loop at SS
+        1,175 ps of a 1,204 ps budget               SLVT allowed in the loop
+DR-10   An output SRAM against the east edge        At least 15 um of cell rows between the     Congestion map of the first placement
+        faces a bank across 6.75 um with 512 pins   output SRAMs' pin faces and the banks
+DR-11   1,854 SRAM inputs need 50 ps of hold at     SRAM clock pins hung on the register tree   Clock tree and hold repair run
+        FF; a late macro tree costs thousands of    after the tree is built
+        hold buffers
+DR-12   Lane count chosen by cell count alone       Three lanes only if nearer 50,000 cells,    First synthesis at both lane counts
+                                                    faster on random series and within budget
+======  ==========================================  ==========================================  ===============================================
+
+The findings of the second review are listed below.
+
+======  ==========================================  ==========================================  ===============================================
+ID      Failing case                                Fix                                         Covered by
+======  ==========================================  ==========================================  ===============================================
+DR-13   Messages 5 and 6 lost, 7 received: the      The request runs from the expected number   Bench run ``test=sequence``; message protocol
+        request for 5 to 6 leaves 7 dropped and     to the received number inclusive            model
+        unrequested, and every later message is
+        delivered one message late
+DR-14   A series in "no quote" cannot get a first   Opening entries carry absolute prices; a    Bench run ``test=sequence`` and
+        quote, and a delta after an uncorrectable   delta entry on "no quote" is rejected       ``test=conflicts``; quote store unit bench
+        error can be accepted as an absolute price  alike whether read or forwarded
+DR-15   The first complete message after a core     ``in_tuser`` marks headers; the decoder     Bench run ``test=resets``
+        reset is discarded up to its ``in_tlast``   hunts for a header, not for ``in_tlast``
+DR-16   Two-word messages from alternating          The buffered update writes in the next      Bench run ``test=sequence`` (rate check);
+        sessions hold the input every third cycle   free cycle; the input is held only when a   issue pipeline model
+                                                    new update finds the buffer full
+DR-17   The asynchronous reset reaches some bits    Two plain flops after each reset            Four-state reset simulation; RTL review of
+        of the out register before ``out_tvalid``   synchronizer, so reset asserts at an edge   ``mqd_reset_sync``
+DR-18   A resend request that finds the queue full  The input is held until the queue has       Bench run ``test=sequence``; message protocol
+        is dropped, and a quiet session never       room; ``rs_ready`` must not depend on       model
+        recovers                                    ingress progress
+======  ==========================================  ==========================================  ===============================================

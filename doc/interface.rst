@@ -1,0 +1,125 @@
+==========================
+Kiewa-MQD interface
+==========================
+
+1 Ports
+=======
+
+The block has four interfaces on ``clk_core``, one AHB-Lite slave on ``hclk``
+and the scan ports. Port names, widths and directions are those of the
+Kiewa-MQD specification, section 2, and field layouts are those of its
+sections 3 and 4. This document states what is seen at each port, and the
+outcome wherever two requests meet on one address or resource.
+
+1.1 Ingress
+-----------
+
+A word moves at a rising edge of ``clk_core`` with ``in_tvalid`` and
+``in_tready`` high. ``in_tready`` comes from a register. It is low from the
+edge at which the core reset takes effect to the end of the sweep, and it
+falls while the block holds its input for one of these reasons:
+
+- the entry queue in front of the issue stage is full (bank conflicts or a
+  full output buffer),
+- a gap needs a resend request and the resend queue is full,
+- a header's table update needs the write buffer while it is still full
+  (consecutive messages without entries),
+- an AHB limit write takes its cycle at S1.
+
+With ascending series, two 8-byte entries a word and ``out_tready`` high, the
+input is never held and the entry rate is two a cycle.
+
+1.2 Resend requests
+-------------------
+
+A request moves with ``rs_valid`` and ``rs_ready`` high. ``rs_first`` and
+``rs_last`` are the first and last missing numbers, inclusive. Requests leave
+in the order in which their messages arrived. ``rs_valid`` is low from the
+edge at which the core reset takes effect until a new request is queued.
+
+1.3 Expanded stream
+-------------------
+
+A word moves with ``out_tvalid`` and ``out_tready`` high. Words leave in
+input order, and their content never depends on ``out_tready``. After
+``out_tready`` has been low, one cycle may pass with ``out_tvalid`` low while
+data is still buffered. ``out_tvalid`` is low from the edge at which the core
+reset takes effect.
+
+1.4 AHB-Lite
+------------
+
+The slave follows AMBA 3 AHB-Lite. An ERROR response takes two cycles, with
+``ahb_hreadyout`` low in the first. Accesses to core resources (counters,
+limits, sequence table) take wait states while they cross to ``clk_core``. While ``hresetn`` is
+low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+
+1.5 Pass-through
+----------------
+
+``pt_out`` equals ``pt_in`` of two ``clk_core`` edges earlier, in every cycle,
+including during and after a core reset.
+
+2 Requests that meet
+====================
+
+The outcomes where requests meet on one address or resource are given in the
+following table. "Sequential" means the outcome equals that of the two
+requests performed one after the other in the order stated.
+
+======================================  ==============================================================
+Case                                    Outcome
+======================================  ==============================================================
+Two entries of one series in one word   Sequential in input order. The second entry's base is the
+                                        first entry's written record.
+Two entries of one series in            Sequential in input order, whatever the number of words or
+consecutive words                       cycles between them.
+Two series of one bank in one word      Sequential. The second issues one cycle later.
+A read against the writes of five       The read waits one cycle. Results are sequential.
+cycles earlier
+AHB limit write against entries in      Each entry uses either the old or the new row, never a mix.
+flight                                  An entry whose last word is accepted after the write's OKAY
+                                        uses the new row. An entry that has left on ``out_tdata``
+                                        before the write's address phase used the old row. For the
+                                        others the order is free, except that once an entry of the
+                                        class has used the new row, every later one does.
+Header against a buffered sequence      Sequential in input order.
+write
+Header against an AHB logon write       Sequential in one of the two orders. A header accepted after
+                                        the write's OKAY sees the written number. A header whose
+                                        descriptor has left before the write's address phase was
+                                        decided on the old number, and the written number then
+                                        replaces the table entry. Otherwise the order is free, and
+                                        the descriptor's expected field shows which order was taken.
+AHB table read against a header         Either the value before or after the header's update.
+Output buffer read against a write to   The write is performed. The read waits one cycle.
+the same bank
+Full resend queue                       The input is held until ``rs_ready`` takes a request. No
+                                        request is lost.
+Full output buffer                      Issue stops, the entry queue fills and the input is held.
+                                        No word is lost.
+Core reset during an AHB access to a    The access ends with ERROR and is never performed later.
+core resource
+AHB access to a core resource during    ERROR.
+core reset or sweep
+``hclk`` reset during an access         The access is abandoned. The core completes or drops it, and
+                                        the next access after reset is performed exactly once.
+======================================  ==============================================================
+
+3 Resets
+========
+
+The effects of each reset alone are given in the Kiewa-MQD specification,
+section 7.2. At the ports, the first access after each reset behaves as
+follows.
+
+==================================  ============================================================
+Access                              Outcome
+==================================  ============================================================
+Ingress word after the core sweep   Accepted when ``in_tready`` rises. A word with ``in_tuser``
+                                    starts the first decoded message.
+AHB access after the core sweep     Performed. STATUS bit 0 reads 1.
+AHB access in the first ``hclk``    Performed normally. A core access is performed once.
+cycle after ``hresetn`` rises
+``out_tready`` after core reset     No word is offered until a decoded message arrives.
+==================================  ============================================================
