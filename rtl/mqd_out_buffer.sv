@@ -1,0 +1,344 @@
+// ----------------------------------------------------------------------------
+// mqd_out_buffer.sv  Output FIFO, bypass and out register
+// ----------------------------------------------------------------------------
+
+module mqd_out_buffer
+  import mqd_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   test_enable,
+
+  // Results at O1
+  input  logic [LANES-1:0]       result_valid,
+  input  expanded_t [LANES-1:0]  result_entry,
+  input  logic                   result_descriptor_valid,
+  input  logic [255:0]           result_descriptor,
+
+  // Output stream
+  output logic [255:0]           out_tdata,
+  output logic                   out_tvalid,
+  input  logic                   out_tready,
+
+  // One pulse per word that has left
+  output logic                   credit_return
+);
+
+  localparam int ARRIVALS = (LANES == 3) ? 2 : 1;
+
+  // --------------------------------------------------------------------------
+  // Word forming
+  // --------------------------------------------------------------------------
+
+  // Entries of one cycle fill words from the low half. With three lanes an
+  // odd third entry waits one cycle as the low half of the next word, and is
+  // sent alone if no entry follows.
+  logic [ARRIVALS-1:0]         word_valid;
+  logic [ARRIVALS-1:0][255:0]  word;
+
+  if (LANES == 3) begin : g_pack
+    logic      spare_valid;
+    expanded_t spare;
+    logic      spare_next_valid;
+    expanded_t spare_next;
+    logic      spare_clk;
+
+    always_comb begin
+      expanded_t [3:0] sequence_entry;
+      logic      [3:0] sequence_valid;
+      int              count;
+      count          = 0;
+      sequence_entry = '0;
+      sequence_valid = '0;
+      if (spare_valid) begin
+        sequence_entry[0] = spare;
+        sequence_valid[0] = 1'b1;
+        count             = 1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (result_valid[lane]) begin
+          sequence_entry[count] = result_entry[lane];
+          sequence_valid[count] = 1'b1;
+          count++;
+        end
+      end
+      word_valid       = '0;
+      word             = '0;
+      spare_next_valid = 1'b0;
+      spare_next       = sequence_entry[2];
+      if (result_descriptor_valid) begin
+        word_valid[0] = 1'b1;
+        word[0]       = result_descriptor;
+        if (spare_valid) begin
+          word_valid = 2'b11;
+          word[0]    = {128'd0, spare};
+          word[1]    = result_descriptor;
+        end
+      end else if (sequence_valid[0]) begin
+        word_valid[0] = 1'b1;
+        word[0]       = {sequence_valid[1] ? sequence_entry[1] : expanded_t'(0), sequence_entry[0]};
+        if (sequence_valid[3]) begin
+          word_valid[1] = 1'b1;
+          word[1]       = {sequence_entry[3], sequence_entry[2]};
+        end else if (sequence_valid[2]) begin
+          spare_next_valid = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        spare_valid <= 1'b0;
+      end else begin
+        spare_valid <= spare_next_valid;
+      end
+    end
+
+    mqd_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_next_valid),
+      .test_enable (test_enable),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare <= spare_next;
+    end
+  end else begin : g_single
+    always_comb begin
+      word_valid[0] = result_descriptor_valid | result_valid[0];
+      if (result_descriptor_valid) begin
+        word[0] = result_descriptor;
+      end else begin
+        word[0] = {result_entry[1] & {128{result_valid[1]}}, result_entry[0]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Placement
+  // --------------------------------------------------------------------------
+
+  // Order of age: out register, bypass register, word read from a bank last
+  // cycle, FIFO, arriving words. Arriving words go to the registers only
+  // while the FIFO and the read in flight are empty and there is room,
+  // decided from registers alone. A read is issued when its data will find
+  // a register next cycle, which depends on out_tready.
+  logic         out_valid;
+  logic         bypass_valid;
+  logic [255:0] bypass_data;
+  logic         in_flight;
+  logic         in_flight_bank;
+  logic [7:0]   fifo_count;
+  logic [6:0]   write_pointer;
+  logic [6:0]   read_pointer;
+  logic [1:0][255:0] bank_data;
+
+  logic              drain;
+  logic [1:0]        held;
+  logic [ARRIVALS-1:0] to_register;
+  logic [ARRIVALS-1:0] to_fifo;
+  logic [1:0]        bank_write;
+  logic [1:0][5:0]   bank_address;
+  logic [1:0][255:0] bank_write_data;
+  logic              read_go;
+  logic [255:0]      read_word;
+
+  assign drain = out_valid & out_tready;
+  assign held  = 2'(out_valid) + 2'(bypass_valid) + 2'(in_flight);
+
+  always_comb begin
+    to_register = '0;
+    to_fifo     = '0;
+    if (word_valid[0]) begin
+      if ((fifo_count == 8'd0) && (held <= 2'd1)) begin
+        to_register[0] = 1'b1;
+      end else begin
+        to_fifo[0] = 1'b1;
+      end
+    end
+    if (ARRIVALS == 2) begin
+      if (word_valid[ARRIVALS-1]) begin
+        if (to_register[0] && (held == 2'd0)) begin
+          to_register[ARRIVALS-1] = 1'b1;
+        end else begin
+          to_fifo[ARRIVALS-1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Bank writes: consecutive FIFO words go to alternate banks
+  always_comb begin
+    logic [6:0] slot;
+    bank_write      = '0;
+    bank_address    = '0;
+    bank_write_data = '0;
+    slot            = write_pointer;
+    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
+      if (to_fifo[arrival]) begin
+        bank_write[slot[0]]      = 1'b1;
+        bank_address[slot[0]]    = slot[6:1];
+        bank_write_data[slot[0]] = word[arrival];
+        slot                     = slot + 7'd1;
+      end
+    end
+  end
+
+  // A read waits while its bank is written. Only the last gate depends on
+  // out_tready.
+  logic read_ready;
+
+  assign read_ready = (fifo_count != 8'd0) & ~bank_write[read_pointer[0]];
+  assign read_go    = read_ready & ((held <= 2'd1) | ((held == 2'd2) & drain));
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic       reading;
+    logic [5:0] address;
+
+    assign reading = read_go & (read_pointer[0] == bank[0]);
+    assign address = bank_write[bank] ? bank_address[bank] : read_pointer[6:1];
+
+    mqd_sram_64x256 u_bank (
+      .clk        (clk),
+      .enable     (bank_write[bank] | reading),
+      .write      (bank_write[bank]),
+      .address    (address),
+      .write_data (bank_write_data[bank]),
+      .read_data  (bank_data[bank])
+    );
+  end
+
+  assign read_word = bank_data[in_flight_bank];
+
+  // --------------------------------------------------------------------------
+  // Out and bypass registers
+  // --------------------------------------------------------------------------
+
+  logic [2:0]        arriving_count;
+  logic [1:0][255:0] arriving;
+  logic              out_next_valid;
+  logic [255:0]      out_next;
+  logic              bypass_next_valid;
+  logic [255:0]      bypass_next;
+  logic              out_load;
+  logic              bypass_load;
+
+  always_comb begin
+    arriving_count = '0;
+    arriving       = '0;
+    if (in_flight) begin
+      arriving[0]    = read_word;
+      arriving_count = 3'd1;
+    end
+    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
+      if (to_register[arrival]) begin
+        arriving[arriving_count[0]] = word[arrival];
+        arriving_count              = arriving_count + 3'd1;
+      end
+    end
+
+    out_next_valid    = out_valid;
+    out_next          = out_tdata;
+    bypass_next_valid = bypass_valid;
+    bypass_next       = bypass_data;
+    if (out_valid && !drain) begin
+      if (!bypass_valid) begin
+        bypass_next_valid = arriving_count != 3'd0;
+        bypass_next       = arriving[0];
+      end
+    end else if (bypass_valid) begin
+      out_next_valid    = 1'b1;
+      out_next          = bypass_data;
+      bypass_next_valid = arriving_count != 3'd0;
+      bypass_next       = arriving[0];
+    end else begin
+      out_next_valid    = arriving_count != 3'd0;
+      out_next          = arriving[0];
+      bypass_next_valid = arriving_count > 3'd1;
+      bypass_next       = arriving[1];
+    end
+
+    out_load    = out_next_valid & (~out_valid | drain);
+    bypass_load = bypass_next_valid & (~bypass_valid | ~out_valid | drain);
+  end
+
+  logic out_clk;
+  logic bypass_clk;
+
+  mqd_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tdata <= out_next;
+  end
+
+  mqd_clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (bypass_load),
+    .test_enable (test_enable),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_data <= bypass_next;
+  end
+
+  assign out_tvalid = out_valid;
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+
+  logic [1:0] fifo_writes;
+  logic [7:0] count_kept;
+  logic [7:0] count_read;
+  logic [6:0] pointer_read;
+
+  always_comb begin
+    fifo_writes = '0;
+    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
+      fifo_writes = fifo_writes + 2'(to_fifo[arrival]);
+    end
+    count_kept   = fifo_count + 8'(fifo_writes);
+    count_read   = count_kept - 8'd1;
+    pointer_read = read_pointer + 7'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid      <= 1'b0;
+      bypass_valid   <= 1'b0;
+      in_flight      <= 1'b0;
+      in_flight_bank <= 1'b0;
+      fifo_count     <= '0;
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      credit_return  <= 1'b0;
+    end else begin
+      out_valid      <= out_next_valid;
+      bypass_valid   <= bypass_next_valid;
+      in_flight      <= read_go;
+      in_flight_bank <= read_pointer[0];
+      fifo_count     <= read_go ? count_read : count_kept;
+      write_pointer  <= write_pointer + 7'(fifo_writes);
+      read_pointer   <= read_go ? pointer_read : read_pointer;
+      credit_return  <= drain;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (reset) fifo_count <= 8'd128);
+  assert property (@(posedge clk) disable iff (reset) !(bypass_valid && !out_valid));
+  assert property (@(posedge clk) disable iff (reset) 3'(out_valid) + 3'(bypass_valid) + arriving_count - 3'(drain) <= 3'd2);
+
+endmodule
