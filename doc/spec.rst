@@ -154,8 +154,10 @@ existing quote.
 3.4 Malformed messages
 ----------------------
 
-Each case below is counted once per message in the malformed counter
-(section 8.3).
+The cases are listed below. A header of another type and a word discarded
+in the hunt state are always counted in the malformed counter (section 8.3).
+The entry faults are counted, once per message, only in accepted messages,
+because the entries of a dropped message are discarded unparsed.
 
 ====================================  ============================================
 Case                                  Action
@@ -267,9 +269,10 @@ message past the gap queues its own request, until ``e`` arrives. Once a
 resent run has filled the gap, new traffic is accepted at once. The expected
 number wraps from 2^64 - 1 to 1, never to 0.
 
-The resend queue holds four requests. When a gap needs a request and the
-queue is full, the input is held until the queue has room, so a request is
-never lost. The table is written by software over AHB to open a session
+The resend queue holds four requests. While the queue is full, a header
+is held in S1 until the queue has room, so a request is never lost. The
+hold is decided before the table is compared, so it also holds a header that
+turns out to need no request. The table is written by software over AHB to open a session
 (logon) or to close it (write 0).
 
 5.2 Expansion
@@ -534,3 +537,62 @@ Index  Event
 10     Resend request queued
 11     Issue cycle lost to a bank conflict
 =====  ====================================================
+
+9 Scan
+======
+
+Every flop except the reset synchronizers' asynchronous stages is replaced by
+a scan flop of the kit after synthesis and stitched into eight chains by
+location after placement. A chain that changes clock domain gets a lockup
+latch. In mode ``shift`` both clocks run at 10 ns from the tester and
+``scan_en`` is high. Clock gates take ``scan_en`` as their test enable, so
+every register is clocked while shifting.
+
+10 Budgets
+==========
+
+10.1 Clock and ports
+--------------------
+
+Setup is judged at SS (0.63 V, 100 C) with the long-life grade applied: a
+late derate of 1.092 on cell delays (5% OCV and 4% aging), 1.05 on nets,
+0.95 early, and 1.144 late and 0.90 early on the SRAMs, whose views are
+typical-only. The budgets that follow from the period are given below.
+
+============================  =========  =================================
+Path                          Budget ps  Derivation
+============================  =========  =================================
+Register to register          1,204      1,241.2 less 37 uncertainty
+Input port to first register  644        less 560 outside
+Last register to output       584        less 620 outside (``out_``)
+Pass-through, each side       524        less 680 outside
+SRAM read to register         about 900  less 249 derated clock-to-output
+AHB port to register          2,363      4,000 less 1,600 and 37
+============================  =========  =================================
+
+Every port is therefore registered next to its pins, and the pass-through
+bus crosses the die between its two registers in one cycle.
+
+10.2 Rate and latency
+---------------------
+
+The decode rate is two entries a cycle, 2 x 805.66 = 1,611 M entries/s.
+Minimum-size entries (8 bytes) at the 100 Gb/s line rate arrive at
+100 / 64 = 1.5625 G entries/s, so the rate covers them, and the 128-bit
+input at 805.66 MHz (103.1 Gb/s) covers the line. The latency of 11 cycles
+through the bypass and 13 through the output buffer stays within the bound
+of 14.
+
+10.3 Macros
+-----------
+
+The SRAM macros and their area are listed below.
+
+==================  =====  ================  ==========  =====================
+Macro               Count  Size um           Area um2    Use
+==================  =====  ================  ==========  =====================
+fakeram_256x128     8      16.72 x 84.0      11,235.8    Quote banks
+fakeram_256x64      3      16.72 x 42.0      2,106.7     Limits (2), sequence
+fakeram7_64x256     2      33.25 x 46.8      3,112.2     Output buffer
+Total               13                       16,454.7
+==================  =====  ================  ==========  =====================

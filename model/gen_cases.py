@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -55,6 +56,7 @@ OP_STALL_REPORT = 0x18
 OP_DONE = 0x19
 OP_END = 0x1A
 OP_OTHER_SLAVE = 0x1B
+OP_RATE = 0x1C
 
 # Ready patterns
 READY_HIGH = 0
@@ -467,6 +469,42 @@ def random_entry(rng, series, quoted, limits, rate=0.8):
 # Run 1: sustained workload
 # ----------------------------------------------------------------------------
 
+class Ascending:
+    """Minimum-size entries, two a word, with series rising by two each word.
+
+    Headers take a word of the count too, so that no entry meets a bank that
+    an entry issued five cycles earlier writes.
+    """
+
+    def __init__(self, run, series_count):
+        self.run = run
+        self.series_count = series_count
+        self.position = 0
+        self.quoted = set()
+        self.slots = []
+
+    def message(self, session, seq, words, latency=False):
+        rng = self.run.rng
+        entries = []
+        self.slots.append(["D"])
+        self.position += 1
+        for _word in range(words):
+            pair = []
+            for lane in range(2):
+                series = (2 * self.position + lane) % self.series_count
+                pair.append(series)
+                if series not in self.quoted:
+                    self.quoted.add(series)
+                    bid = 40 + series % 28
+                    entries.append(opening(series, bid, bid + 60, 1 + series % 200, 2 + series % 150))
+                else:
+                    entries.append(delta(series, rng.randint(-2, 2), rng.randint(-2, 2),
+                                         rng.randint(0, 40), rng.randint(0, 40), 0, 0))
+            self.slots.append(pair)
+            self.position += 1
+        return self.run.message(session, seq, entries, latency=latency)
+
+
 def run_workload():
     run = Run("workload", 1)
     start(run)
@@ -478,40 +516,13 @@ def run_workload():
         run.logon(session, 1)
     run.ahb_sync()
 
-    # Series advance by two per word cycle, headers included, so that no
-    # entry meets a bank written five cycles earlier.
-    messages = 32
-    words_per_message = 64
-    quoted = set()
-    sequence = {session: 1 for session in sessions}
-    slots = []
-    position = 0
-    first_item = None
-    for number in range(messages):
+    stream = Ascending(run, 8 * classes)
+    first_item = len(run.items) + 1
+    for number in range(32):
         session = sessions[number % len(sessions)]
-        entries = []
-        slots.append(["D"])
-        position += 1
-        for _word in range(words_per_message):
-            pair = []
-            for lane in range(2):
-                series = (2 * position + lane) % (8 * classes)
-                pair.append(series)
-                if series not in quoted:
-                    quoted.add(series)
-                    bid = 40 + series % 28
-                    entries.append(opening(series, bid, bid + 60, 1 + series % 200, 2 + series % 150))
-                else:
-                    entries.append(delta(series, run.rng.randint(-2, 2), run.rng.randint(-2, 2),
-                                         run.rng.randint(0, 255), run.rng.randint(0, 255)))
-            slots.append(pair)
-            position += 1
-        if first_item is None:
-            first_item = len(run.items) + 1
-        run.message(session, sequence[session], entries, latency=True)
-        sequence[session] += 1
+        stream.message(session, run.model.table[session], 64, latency=True)
     last_item = len(run.items) - 1
-    assert issue_conflicts(slots) == 0
+    assert issue_conflicts(stream.slots) == 0
     run.send()
     run.drain()
     run.cmd(OP_FIGURES, first_item, last_item)
@@ -616,9 +627,9 @@ def run_sequence():
         run.logon(session, value)
     run.ahb_sync()
     rng = run.rng
-    series_cycle = iter(range(0, 10 ** 6))
+    series_cycle = itertools.count()
 
-    def entries(number, opening_first=True):
+    def entries(number):
         out = []
         for _ in range(number):
             series = next(series_cycle) % 64
@@ -1147,6 +1158,45 @@ def run_core_reset():
     run.drain()
     run.read_limits(3)
     run.check_counters()
+
+    # Resets at every phase of a row write: it may land before the reset,
+    # and the sweep then clears it, but it never lands after.
+    for step in range(28):
+        table = step % 2 == 0
+        address = REG_SEQ + 8 * 255 if table else REG_LIMIT + 8 * 255
+        run.ahb_write(address, 0x00030003)
+        run.ahb_sync()
+        run.ahb_write_raw(address + 4, 0x80000011, EXPECT_EITHER)
+        run.cmd(OP_WAIT_AHB_DATA)
+        run.cmd(OP_WAIT_PS, 1000 * (step // 2))
+        run.core_reset(6)
+        run.wait_ready()
+        run.logon(254, 0x0000012300000456 + step)
+        run.read_seq(254)
+        run.read_seq(255)
+        run.read_limits(255)
+
+    # The same while header reads keep the table port busy, so that the
+    # write waits for the port when the reset comes
+    for step in range(4):
+        run.ahb_write(REG_SEQ + 8 * 255, 0x00030003)
+        run.ahb_sync()
+        first, _ = run.message(9, 100, [])
+        for number in range(1, 80):
+            run.message(9 + number % 3, 100 + number, [])
+        run.send()
+        run.cmd(OP_WAIT_IN, first + 10)
+        run.ahb_write_raw(REG_SEQ + 8 * 255 + 4, 0x80000011, EXPECT_EITHER)
+        run.cmd(OP_WAIT_AHB_DATA)
+        run.cmd(OP_WAIT_PS, 5000 * step)
+        run.core_reset(6, jump=len(run.words))
+        run.wait_ready()
+        run.logon(254, 0x0000012300000456 + step)
+        run.read_seq(254)
+        run.read_seq(255)
+    run.message(255, 0x8000001100030003, [])
+    run.drain()
+    run.check_counters()
     run.finish()
     run.end()
     return run
@@ -1270,6 +1320,24 @@ def run_backpressure():
         run.wait_cycles(20)
         run.out_ready(READY_LOW_THEN_HIGH, 2)
         run.drain()
+
+    # The same at line rate without conflicts: one lost cycle at most
+    run.out_ready(READY_HIGH)
+    stream = Ascending(run, 8 * classes)
+    first_word = len(run.words)
+    first_item = len(run.items)
+    for number in range(8):
+        session = sessions[number % len(sessions)]
+        stream.message(session, run.model.table[session], 40)
+    assert issue_conflicts(stream.slots) == 0
+    run.cmd(OP_RATE, first_item, len(run.items) - 1)
+    run.send()
+    for offset, mode, low, high in ((60, READY_LOW_THEN_HIGH, 2, 0), (110, READY_LOW_THEN_HIGH, 2, 0),
+                                    (160, READY_LOW_THEN_HIGH, 1, 0), (200, READY_PERIODIC, 1, 3),
+                                    (240, READY_PERIODIC, 2, 5), (280, READY_HIGH, 0, 0)):
+        run.cmd(OP_WAIT_IN, first_word + offset)
+        run.out_ready(mode, low, high)
+    run.drain()
     # Long bursts fill the buffer and hold the input
     run.out_ready(READY_LOW)
     burst(60, 12)

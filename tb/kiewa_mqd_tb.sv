@@ -46,6 +46,7 @@ module kiewa_mqd_tb;
   localparam logic [7:0] OP_DONE            = 8'h19;
   localparam logic [7:0] OP_END             = 8'h1A;
   localparam logic [7:0] OP_OTHER_SLAVE     = 8'h1B;
+  localparam logic [7:0] OP_RATE            = 8'h1C;
 
   localparam int READY_HIGH          = 0;
   localparam int READY_LOW           = 1;
@@ -217,6 +218,7 @@ module kiewa_mqd_tb;
   longint release_cycle = 0;
   realtime release_time = 0.0;
   bit     accepted_since_release = 1'b0;
+  bit     powering_up = 1'b1;
 
   // Ready patterns
   int out_mode = READY_HIGH;
@@ -240,6 +242,18 @@ module kiewa_mqd_tb;
   bit     stall_active = 1'b0;
   longint stall_offered = 0;
   longint stall_held    = 0;
+  logic [31:0] range_before = '0;
+  logic [31:0] range_last   = '0;
+
+  // Output rate after out_tready has been low
+  int     rate_first = -1;
+  int     rate_last  = -1;
+  bit     rate_open  = 1'b0;
+  longint rate_start = 0;
+  int     rate_words = 0;
+  int     rate_lows  = 0;
+  int     rate_periods = 0;
+  bit     rate_ready_before = 1'b1;
 
   // AHB master
   logic [15:0] ahb_q_address [MAX_AHB];
@@ -263,8 +277,6 @@ module kiewa_mqd_tb;
   bit          ahb_error_first = 1'b0;
   int          hresetn_high = 0;
   int          other_waits = 0;
-  logic [31:0] range_before = '0;
-  logic [31:0] range_last = '0;
 
   // ==========================================================================
   // Reporting
@@ -407,6 +419,8 @@ module kiewa_mqd_tb;
   endtask
 
   task automatic accept_output(input logic [255:0] data, input longint accept_edge);
+    int first_item;
+    first_item = item_ptr;
     if (trace) begin
       if (!data[127]) $display("TRACE %0d out descriptor session %0d seq %0d", accept_edge, data[7:0], data[95:32]);
       else $display("TRACE %0d out entries %0d %0s", accept_edge, data[122:112],
@@ -421,6 +435,33 @@ module kiewa_mqd_tb;
       end else if (data[254:128] != '0) begin
         fail($sformatf("entry word with one entry has nonzero bits 254:128: %064h", data));
       end
+    end
+    if (first_item <= rate_first && rate_first < item_ptr) begin
+      rate_open = 1'b1;
+      rate_start = accept_edge;
+      rate_words = 0;
+      rate_lows = 0;
+      rate_periods = 0;
+    end
+    if (rate_open) begin
+      rate_words++;
+    end
+    if (rate_open && first_item <= rate_last && rate_last < item_ptr) begin
+      rate_open = 1'b0;
+      check_rate(accept_edge);
+    end
+  endtask
+
+  // A read that meets a write of its bank waits one cycle, so each period of
+  // out_tready low may cost one cycle beyond its own length, and no more.
+  task automatic check_rate(input longint accept_edge);
+    longint span;
+    span = accept_edge - rate_start + 1;
+    $display("NOTE output took %0d cycles for %0d words with %0d cycles of out_tready low in %0d periods",
+             span, rate_words, rate_lows, rate_periods);
+    if (span > rate_words + rate_lows + rate_periods) begin
+      fail($sformatf("output lost %0d cycles beyond one after each period of out_tready low",
+                     span - rate_words - rate_lows - rate_periods));
     end
   endtask
 
@@ -503,8 +544,12 @@ module kiewa_mqd_tb;
   task automatic sample_core();
     longint accept_edge;
     bit     quiet;
+    bit     unknown;
     accept_edge = cycle + 1;
     quiet = core_reset_active && cycle >= reset_assert_cycle + RESET_EDGES;
+
+    // Registers hold their power-up contents until the first reset has acted
+    unknown = powering_up && !quiet;
 
     if (cycle > watchdog) begin
       fail("watchdog: the run did not finish");
@@ -532,7 +577,7 @@ module kiewa_mqd_tb;
     end
 
     // Stream rules for held words
-    if (!core_reset_active) begin
+    if (!core_reset_active && !powering_up) begin
       if (prev_out_valid && !prev_out_ready && (!out_tvalid || out_tdata != prev_out_data)) begin
         fail("out_tvalid or out_tdata changed before the word moved");
       end
@@ -543,7 +588,12 @@ module kiewa_mqd_tb;
     end
 
     // Output
-    if (out_tvalid && !quiet) begin
+    if (rate_open && !out_tready) begin
+      rate_lows++;
+      if (rate_ready_before) rate_periods++;
+    end
+    rate_ready_before = out_tready;
+    if (out_tvalid && !quiet && !unknown) begin
       if (item_ptr >= n_items) begin
         fail($sformatf("out_tvalid with no output expected: %064h", out_tdata));
       end
@@ -555,7 +605,7 @@ module kiewa_mqd_tb;
         accept_output(out_tdata, accept_edge);
       end
     end
-    if (rs_valid && !quiet) begin
+    if (rs_valid && !quiet && !unknown) begin
       if (request_ptr >= n_requests) begin
         fail($sformatf("rs_valid with no request expected: session %0d first %0d last %0d",
                        rs_session, rs_first, rs_last));
@@ -943,6 +993,10 @@ module kiewa_mqd_tb;
                    range_last - range_before, a, a > 0 ? 100.0 * (range_last - range_before) / a : 0.0);
         end
         OP_OTHER_SLAVE:     other_waits = int'(a);
+        OP_RATE: begin
+          rate_first = int'(a);
+          rate_last = int'(b);
+        end
         OP_DONE: begin
           wait (in_next >= n_words && item_ptr >= n_items && request_ptr >= n_requests);
           wait (ahb_done >= ahb_tail);
@@ -1017,6 +1071,7 @@ module kiewa_mqd_tb;
         release_time = $realtime;
         sweep_active = 1'b1;
         core_reset_active = 1'b0;
+        powering_up = 1'b0;
       end
     join
     run_commands();
