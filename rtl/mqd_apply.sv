@@ -106,37 +106,26 @@ module mqd_apply
   // Forwarding window
   // --------------------------------------------------------------------------
 
-  // Results of recent issue cycles. Position 0 is the result register of the
-  // loop. An entry in Q2 finds the result of the entry issued k + 2 cycles
-  // before it at position k. The entry issued one cycle before it is in the
-  // loop at that time and is taken from position 0 in Q3.
+  // Results of recent issue cycles. Position 0 is the result of the loop in
+  // each lane's Q4 register. An entry in Q2 finds the result of the entry
+  // issued k + 2 cycles before it at position k. The entry issued one cycle
+  // before it is in the loop at that time and is taken from position 0 in Q3.
   record_t [WINDOW-2:0][LANES-1:0] window;
-  record_t [LANES-1:0]             loop_result;
 
-  for (genvar age = 0; age < WINDOW - 1; age++) begin : g_age
+  for (genvar age = 1; age < WINDOW - 1; age++) begin : g_age
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic    age_clk;
-      logic    enable;
-      record_t incoming;
       record_t held;
-
-      if (age == 0) begin : g_result
-        assign enable   = q3_valid[lane];
-        assign incoming = loop_result[lane];
-      end else begin : g_shift
-        assign enable   = window_valid[age-1][lane];
-        assign incoming = window[age-1][lane];
-      end
 
       mqd_clock_gate u_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (window_valid[age-1][lane]),
         .test_enable (test_enable),
         .gated_clk   (age_clk)
       );
 
       always_ff @(posedge age_clk) begin
-        held <= incoming;
+        held <= window[age-1][lane];
       end
 
       assign window[age][lane] = held;
@@ -153,7 +142,11 @@ module mqd_apply
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     entry_t  entry;
+
+    // The reserved bits of the limits row are not used
+    /* verilator lint_off UNUSEDSIGNAL */
     limits_t limits;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign entry  = issue_entry[lane];
     assign limits = issue_limits[lane];
@@ -255,7 +248,10 @@ module mqd_apply
     // Q2: correction and loop operands
     // ------------------------------------------------------------------------
 
+    // The reserved bits of the record are not used
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [119:0] ram_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic         ram_corrected;
     logic         ram_uncorrectable;
 
@@ -376,6 +372,7 @@ module mqd_apply
     logic        accept;
     logic [2:0]  status;
     record_t     fresh;
+    record_t     kept;
 
     always_comb begin
       // Base select
@@ -391,10 +388,10 @@ module mqd_apply
       // Sign tests beside the add: below 1, at or above 2^31, bid not below ask
       bid_floor    = negative({{2{base.bid[31]}}, base.bid}, q3_bid_low);
       ask_floor    = negative({{2{base.ask[31]}}, base.ask}, q3_ask_low);
-      spread_sum    = {{3{base.bid[31]}}, base.bid} ^ ~{{3{base.ask[31]}}, base.ask} ^ q3_spread;
-      spread_carry  = ((({{3{base.bid[31]}}, base.bid} & ~{{3{base.ask[31]}}, base.ask})
-                    | ({{3{base.bid[31]}}, base.bid} & q3_spread)
-                    | (~{{3{base.ask[31]}}, base.ask} & q3_spread)) << 1);
+      spread_sum   = {{3{base.bid[31]}}, base.bid} ^ ~{{3{base.ask[31]}}, base.ask} ^ q3_spread;
+      spread_carry = (({{3{base.bid[31]}}, base.bid} & ~{{3{base.ask[31]}}, base.ask})
+                   | ({{3{base.bid[31]}}, base.bid} & q3_spread)
+                   | (~{{3{base.ask[31]}}, base.ask} & q3_spread)) << 1;
       out_of_range = bid_floor | ask_floor | (~bid_sum[32] & bid_sum[31]) | (~ask_sum[32] & ask_sum[31]);
       crossed      = ~spread_negative(spread_sum, spread_carry);
 
@@ -418,22 +415,22 @@ module mqd_apply
         status = ST_ACCEPTED;
       end
 
-      // Result: new quote, old quote, or "no quote" after a lost base
+      // Result: new quote, or the old one, or "no quote" after a lost base
       fresh.quoted   = 1'b1;
       fresh.ask_size = q3_ask_size;
       fresh.bid_size = q3_bid_size;
       fresh.ask      = q3_opening ? q3_ask_add : ask_sum[31:0];
       fresh.bid      = q3_opening ? q3_bid_add : bid_sum[31:0];
-      if (accept) begin
-        loop_result[lane] = fresh;
-      end else if (q3_lost) begin
-        loop_result[lane] = '0;
-      end else begin
-        loop_result[lane] = base;
-      end
+      kept           = q3_lost ? '0 : base;
     end
 
+    // The new record, the old record and the accept bit are registered apart
+    // and merged in the next cycle, so that the accept decision reaches its
+    // 113 bits at the start of a cycle rather than at the end of the loop.
     logic                   q4_clk;
+    record_t                q4_fresh;
+    record_t                q4_kept;
+    logic                   q4_accept;
     logic [2:0]             q4_status;
     logic                   q4_last;
     logic [SERIES_BITS-1:0] q4_series;
@@ -446,10 +443,15 @@ module mqd_apply
     );
 
     always_ff @(posedge q4_clk) begin
+      q4_fresh  <= fresh;
+      q4_kept   <= kept;
+      q4_accept <= accept;
       q4_status <= status;
       q4_last   <= q3_last;
       q4_series <= q3_series;
     end
+
+    assign window[0][lane] = q4_accept ? q4_fresh : q4_kept;
 
     assign corrected[lane]     = q3_valid[lane] & q3_corrected;
     assign uncorrectable[lane] = q3_valid[lane] & q3_lost;

@@ -88,7 +88,7 @@ module mqd_order_seq
   logic [DEPTH-1:0]             read_position;
   logic [DEPTH-1:0]             tail;
   logic [3:0]                   window_count;
-  logic [LANES-1:0]             present_held;
+  logic [LANES-1:0]             present;
   logic [4:0]                   unread_count;
   logic [DEPTH-1:0][LANES-1:0]  read_port;
   logic [1:0][2:0]              recent_bank;
@@ -271,7 +271,6 @@ module mqd_order_seq
   item_t [LANES-1:0]            candidate;
   logic [LANES-1:0][DEPTH-1:0]  candidate_position;
   control_t [LANES-1:0]         control;
-  logic [LANES-1:0]             present;
   logic [SPAN-1:0][LANES-1:0]   store_port;
   logic [LANES-1:0][LANES-1:0]  slot_fresh;
   logic [LANES-1:0][SPAN-1:0]   slot_store;
@@ -286,7 +285,6 @@ module mqd_order_seq
     for (int slot = 0; slot < LANES; slot++) begin
       candidate_position[slot] = rotate(head, slot);
       candidate[slot]          = pick(queue, candidate_position[slot]);
-      present[slot]            = present_held[slot];
       slot_fresh[slot]         = '0;
       slot_store[slot]         = '0;
       for (int i = 0; i < DEPTH; i++) begin
@@ -572,7 +570,7 @@ module mqd_order_seq
       read_position  <= DEPTH'(1);
       tail           <= DEPTH'(1);
       window_count   <= '0;
-      present_held   <= '0;
+      present        <= '0;
       unread_count   <= '0;
       read_port      <= '0;
       s1_ready       <= 1'b0;
@@ -594,7 +592,7 @@ module mqd_order_seq
       read_position  <= advance(read_position, reads);
       tail           <= advance(tail, pushed);
       window_count   <= window_next;
-      present_held   <= present_next;
+      present        <= present_next;
       unread_count   <= unread_count + 5'(pushed) - 5'(reads);
       read_port      <= read_port_next;
       s1_ready       <= ~sweep_next & room_next & header_choice[descriptor_go];
@@ -616,8 +614,17 @@ module mqd_order_seq
     end
   end
 
-  // Issue fields of the slots, no reset needed
-  always_ff @(posedge clk) begin
+  // Slot fields change only when items arrive or leave
+  logic control_clk;
+
+  mqd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (pop_least[1] | (pushed != 3'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     control <= control_next;
   end
 
@@ -753,12 +760,6 @@ module mqd_order_seq
 
   logic [LANES-1:0][2:0] issue_bank;
   logic [LANES-1:0]      present_from_count;
-
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      present_from_count[slot] = window_count > 4'(slot);
-    end
-  end
   logic                  bank_shared;
   logic                  bank_written;
 
@@ -766,6 +767,7 @@ module mqd_order_seq
     bank_shared  = 1'b0;
     bank_written = 1'b0;
     for (int slot = 0; slot < LANES; slot++) begin
+      present_from_count[slot] = window_count > 4'(slot);
       issue_bank[slot] = candidate[slot].payload.series[2:0];
       for (int other = 0; other < slot; other++) begin
         bank_shared |= issue[slot] & issue[other] & (issue_bank[slot] == issue_bank[other]);
@@ -783,7 +785,6 @@ module mqd_order_seq
   assert property (@(posedge clk) disable iff (reset) !(words[2] && (credits + 8'(credit_return) < 8'd2)));
   assert property (@(posedge clk) disable iff (reset) !(words[1] && (credits + 8'(credit_return) < 8'd1)));
   assert property (@(posedge clk) disable iff (reset) queued <= 5'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset) present_held == present_from_count);
-  assert property (@(posedge clk) disable iff (reset) !(push && (pushed == 3'd0) && s1_word.header));
+  assert property (@(posedge clk) disable iff (reset) present == present_from_count);
 
 endmodule

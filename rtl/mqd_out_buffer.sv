@@ -32,9 +32,10 @@ module mqd_out_buffer
   // Word forming
   // --------------------------------------------------------------------------
 
-  // Entries of one cycle fill words from the low half. With three lanes an
-  // odd third entry waits one cycle as the low half of the next word, and is
-  // sent alone if no entry follows.
+  // Entries of one cycle fill words from the low half. With three lanes, a
+  // cycle that leaves three entries, one left over included, keeps the last
+  // for one cycle as the low half of the next word. It leaves alone if no
+  // entry comes in that cycle.
   logic [ARRIVALS-1:0]         word_valid;
   logic [ARRIVALS-1:0][255:0]  word;
 
@@ -126,25 +127,24 @@ module mqd_out_buffer
   // while the FIFO and the read in flight are empty and there is room,
   // decided from registers alone. A read is issued when its data will find
   // a register next cycle, which depends on out_tready.
-  logic         out_valid;
-  logic         bypass_valid;
-  logic [255:0] bypass_data;
-  logic         in_flight;
-  logic         in_flight_bank;
-  logic [7:0]   fifo_count;
-  logic [6:0]   write_pointer;
-  logic [6:0]   read_pointer;
-  logic [1:0][255:0] bank_data;
-
-  logic              drain;
-  logic [1:0]        held;
-  logic [ARRIVALS-1:0] to_register;
-  logic [ARRIVALS-1:0] to_fifo;
-  logic [1:0]        bank_write;
-  logic [1:0][5:0]   bank_address;
-  logic [1:0][255:0] bank_write_data;
-  logic              read_go;
-  logic [255:0]      read_word;
+  logic                 out_valid;
+  logic                 bypass_valid;
+  logic [255:0]         bypass_data;
+  logic                 in_flight;
+  logic                 in_flight_bank;
+  logic [7:0]           fifo_count;
+  logic [6:0]           write_pointer;
+  logic [6:0]           read_pointer;
+  logic [1:0][255:0]    bank_data;
+  logic                 drain;
+  logic [1:0]           held;
+  logic [ARRIVALS-1:0]  to_register;
+  logic [ARRIVALS-1:0]  to_fifo;
+  logic [1:0]           bank_write;
+  logic [1:0][5:0]      bank_address;
+  logic [1:0][255:0]    bank_write_data;
+  logic                 read_go;
+  logic [255:0]         read_word;
 
   assign drain = out_valid & out_tready;
   assign held  = 2'(out_valid) + 2'(bypass_valid) + 2'(in_flight);
@@ -296,19 +296,29 @@ module mqd_out_buffer
   // Control
   // --------------------------------------------------------------------------
 
-  logic [1:0] fifo_writes;
-  logic [7:0] count_kept;
-  logic [7:0] count_read;
-  logic [6:0] pointer_read;
+  // Counts and pointers for each number of writes and reads, picked at the
+  // end because the read depends on out_tready
+  logic [1:0]        fifo_writes;
+  logic [2:0][7:0]   count_kept;
+  logic [2:0][7:0]   count_read;
+  logic [2:0][6:0]   pointer_written;
+  logic [6:0]        pointer_read;
+  logic [7:0]        count_next;
+  logic [6:0]        write_next;
 
   always_comb begin
     fifo_writes = '0;
     for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
       fifo_writes = fifo_writes + 2'(to_fifo[arrival]);
     end
-    count_kept   = fifo_count + 8'(fifo_writes);
-    count_read   = count_kept - 8'd1;
+    for (int written = 0; written <= 2; written++) begin
+      count_kept[written]      = fifo_count + 8'(written);
+      count_read[written]      = fifo_count + 8'(written) - 8'd1;
+      pointer_written[written] = write_pointer + 7'(written);
+    end
     pointer_read = read_pointer + 7'd1;
+    count_next   = read_go ? count_read[fifo_writes] : count_kept[fifo_writes];
+    write_next   = pointer_written[fifo_writes];
   end
 
   always_ff @(posedge clk) begin
@@ -326,8 +336,8 @@ module mqd_out_buffer
       bypass_valid   <= bypass_next_valid;
       in_flight      <= read_go;
       in_flight_bank <= read_pointer[0];
-      fifo_count     <= read_go ? count_read : count_kept;
-      write_pointer  <= write_pointer + 7'(fifo_writes);
+      fifo_count     <= count_next;
+      write_pointer  <= write_next;
       read_pointer   <= read_go ? pointer_read : read_pointer;
       credit_return  <= drain;
     end

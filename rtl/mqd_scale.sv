@@ -30,6 +30,17 @@ module mqd_scale (
   // Partial products
   // --------------------------------------------------------------------------
 
+  // Carry of a 3:2 compressor, already weighted
+  function automatic logic [47:0] majority(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    majority = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Sum and weighted carry of a 3:2 compressor
+  function automatic logic [1:0][47:0] compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = majority(a, b, c);
+  endfunction
+
   // Sixteen sign-extended multiples of the delta reduced to a sum and a
   // carry by six levels of 3:2 compressors. The final add is in the second
   // stage.
@@ -40,48 +51,27 @@ module mqd_scale (
     logic [5:0][47:0]  level3;
     logic [3:0][47:0]  level4;
     logic [2:0][47:0]  level5;
-    logic [47:0]       extended;
-    extended = {{16{delta[31]}}, delta};
     for (int i = 0; i < 16; i++) begin
-      level0[i] = (extended << i) & {48{multiplier[i]}};
+      level0[i] = ({{16{delta[31]}}, delta} << i) & {48{multiplier[i]}};
     end
     for (int g = 0; g < 5; g++) begin
-      level1[2*g]   = level0[3*g] ^ level0[3*g+1] ^ level0[3*g+2];
-      level1[2*g+1] = majority(level0[3*g], level0[3*g+1], level0[3*g+2]);
+      level1[2*g +: 2] = compress(level0[3*g], level0[3*g+1], level0[3*g+2]);
     end
     level1[10] = level0[15];
     for (int g = 0; g < 3; g++) begin
-      level2[2*g]   = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
-      level2[2*g+1] = majority(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      level2[2*g +: 2] = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
     end
-    level2[6] = level1[9];
-    level2[7] = level1[10];
+    level2[7:6] = level1[10:9];
     for (int g = 0; g < 2; g++) begin
-      level3[2*g]   = level2[3*g] ^ level2[3*g+1] ^ level2[3*g+2];
-      level3[2*g+1] = majority(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      level3[2*g +: 2] = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
     end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
+    level3[5:4] = level2[7:6];
     for (int g = 0; g < 2; g++) begin
-      level4[2*g]   = level3[3*g] ^ level3[3*g+1] ^ level3[3*g+2];
-      level4[2*g+1] = majority(level3[3*g], level3[3*g+1], level3[3*g+2]);
+      level4[2*g +: 2] = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
     end
-    level5[0] = level4[0] ^ level4[1] ^ level4[2];
-    level5[1] = majority(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    reduce[0] = level5[0] ^ level5[1] ^ level5[2];
-    reduce[1] = majority(level5[0], level5[1], level5[2]);
-  endfunction
-
-  // Sum and weighted carry of a 3:2 compressor
-  function automatic logic [1:0][47:0] compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
-    compress[0] = a ^ b ^ c;
-    compress[1] = majority(a, b, c);
-  endfunction
-
-  // Carry of a 3:2 compressor, already weighted
-  function automatic logic [47:0] majority(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
-    majority = ((a & b) | (a & c) | (b & c)) << 1;
+    level5[1:0] = compress(level4[0], level4[1], level4[2]);
+    level5[2]   = level4[3];
+    reduce      = compress(level5[0], level5[1], level5[2]);
   endfunction
 
   // Magnitude above the band, without forming the magnitude
@@ -129,7 +119,8 @@ module mqd_scale (
 
   // Besides the products, the loop operands that depend on them alone are
   // formed here from the carry-save pairs: each product less one, and the
-  // bid product less the ask product plus one. The last needs 49 bits in
+  // bid product less the ask product plus one. The constant 3 of the last
+  // goes into the free low bits of the carry vectors. It needs 49 bits in
   // general, but it is only used when both products are valid prices.
   logic [1:0][47:0] bid_decrement;
   logic [1:0][47:0] ask_decrement;
@@ -139,7 +130,7 @@ module mqd_scale (
   always_comb begin
     bid_decrement = compress(bid_partial[0], bid_partial[1], '1);
     ask_decrement = compress(ask_partial[0], ask_partial[1], '1);
-    spread_first  = compress(bid_partial[0], bid_partial[1], ~ask_partial[0]);
+    spread_first  = compress(bid_partial[0], bid_partial[1] | 48'd1, ~ask_partial[0]);
     spread_second = compress(spread_first[0], spread_first[1] | 48'd1, ~ask_partial[1]);
   end
 
@@ -157,10 +148,10 @@ module mqd_scale (
     ask_product  <= ask_partial[0] + ask_partial[1];
     bid_less_one <= bid_decrement[0][33:0] + bid_decrement[1][33:0];
     ask_less_one <= ask_decrement[0][33:0] + ask_decrement[1][33:0];
-    spread       <= spread_second[0] + (spread_second[1] | 48'd1) + 48'd1;
-    disabled    <= first_disabled;
-    band_fail   <= first_band;
-    size_fail   <= first_size;
+    spread       <= spread_second[0] + (spread_second[1] | 48'd1);
+    disabled     <= first_disabled;
+    band_fail    <= first_band;
+    size_fail    <= first_size;
   end
 
 endmodule
