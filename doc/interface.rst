@@ -21,10 +21,10 @@ falls while the block holds its input for one of these reasons:
 
 - the entry queue in front of the issue stage is full (bank conflicts or a
   full output buffer),
-- a gap needs a resend request and the resend queue is full,
+- the resend queue is full and a header reaches S1,
 - a header's table update needs the write buffer while it is still full
   (consecutive messages without entries),
-- an AHB limit write takes its cycle at S1.
+- an AHB table access waits for the sequence table port.
 
 With ascending series, two 8-byte entries a word and ``out_tready`` high, the
 input is never held and the entry rate is two a cycle.
@@ -51,8 +51,17 @@ reset takes effect.
 
 The slave follows AMBA 3 AHB-Lite. An ERROR response takes two cycles, with
 ``ahb_hreadyout`` low in the first. Accesses to core resources (counters,
-limits, sequence table) take wait states while they cross to ``clk_core``. While ``hresetn`` is
-low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+limits, sequence table) take wait states while they cross to ``clk_core``.
+
+``ahb_hreadyout`` is low from the edge at which the ``hclk`` reset takes
+effect until the crossing has left reset, a few cycles after ``hresetn``
+rises. Where HREADY follows this slave's HREADYOUT, the first transfer after
+reset is therefore extended by wait states. Where HREADY comes from another
+slave, a transfer that reaches this slave before the crossing is awake ends
+with ERROR, and one that reaches it while its synchronized reset is still
+asserted (up to four ``hclk`` cycles after ``hresetn`` rises) is not seen.
+Note that the AMBA rule for a slave to drive HREADYOUT high during reset is
+not followed.
 
 1.5 Pass-through
 ----------------

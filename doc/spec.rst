@@ -336,10 +336,10 @@ Cycle    Stage   Work
 C0       ports   Word captured by the ingress register
 C1       P1      Byte window, entry boundaries
 C2       P2      Field extraction, class and bank
-C3       S1      Limits read, header's table read, queue and same-series compare
-C4       S2      Limits data, multiply stage 1, band and size checks, issue
-C5       Q0      Multiply stage 2, quote read address to the bank
-C6       Q1      Quote data through the crossbar to the lane
+C3       S1      Limits read, queue and same-series compare
+C4       S2      Limits data, issue
+C5       Q0      Multiply stage 1, band and size checks, quote read address
+C6       Q1      Multiply stage 2, quote data through the crossbar to the lane
 C7       Q2      SEC-DED decode and correction, forwarding selects
 C8       Q3      State loop: base select, add, range and crossed checks
 C9       Q4      SEC-DED encode, expanded entry
@@ -347,8 +347,9 @@ C10      Q5/O1   Bank write; output buffer write or bypass
 C11-C13  O2      Out register (C11 by bypass, C13 through the buffer)
 =======  ======  ================================================================
 
-Nothing after issue stalls. The sequencer issues only while the output
-buffer has room for every word in flight.
+A header reads the sequence table as it enters S1, so that its decision is
+registered as it leaves S1. Nothing after issue stalls. The sequencer issues
+only while the output buffer has room for every word in flight.
 
 6.2 Issue rules
 ---------------
@@ -382,11 +383,20 @@ Read of bank ``b`` at ``t``, write of   Entry waits one cycle
 ``b`` from ``t`` - 5, other series
 Read of series ``x`` at ``t``, ``x``    Entry forwards, no wait
 issued in ``t`` - 1 to ``t`` - 5
-Series in ascending order, two a word   No conflict, two entries a cycle
+Series in ascending order, two a word,  No conflict, two entries a cycle
+within one message
+Series in ascending order across a      The descriptor's issue cycle shifts the
+message start                           bank pattern, so the first pair meets
+                                        rule 2 and waits one cycle
 ======================================  ==============================================
 
 A conflict-free workload, as used by the throughput figure, is one whose
-entries never meet rules 1 and 2.
+entries never meet rules 1 and 2. With ascending series it skips two series
+at each message start.
+
+With ``LANES`` = 3 a third slot issues under the same rules while at most
+eight words are in the output path, and the output buffer packs the entries
+two to a word. A third entry left over in a cycle waits one cycle.
 
 6.3 Latency
 -----------
@@ -423,11 +433,13 @@ content are never affected.
 6.6 Limits port
 ---------------
 
-Each lane has its own 256x64 limits SRAM, read in S1 by the class of that
-lane's entry. An entry that waits in S2 keeps its registered limits data. An
-AHB limit write takes a cycle in which S1 reads nothing and writes the row to
-every copy in that cycle. An entry whose S1 read comes before that cycle
-uses the old row, and every later entry uses the new one.
+Each lane has its own 256x64 limits SRAM. The limits are read for the
+entries as they enter a window of 2 x ``LANES`` entries ahead of issue,
+normally straight from S1 and from the queue when there is a backlog. An
+entry keeps its registered limits data while it waits. An AHB limit write
+takes a cycle in which no limits read is made and writes the row to every
+copy in that cycle. An entry whose limits read comes before that cycle uses
+the old row, and every later entry uses the new one.
 
 7 Clocks, resets and crossings
 ==============================

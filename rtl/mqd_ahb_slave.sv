@@ -88,7 +88,10 @@ module mqd_ahb_slave #(
   // whether the core is ready.
   assign stages  = (is_limit | is_table) & ahb_hwrite & ~high_word;
   assign crosses = ((is_limit | is_table) & ~stages) | is_count;
-  assign fails   = size_bad | ~mapped;
+  // A transfer that reaches the slave before the crossing is awake after an
+  // hclk reset ends with ERROR. This only happens where HREADY does not
+  // follow this slave's HREADYOUT, which is low until then.
+  assign fails   = size_bad | ~mapped | ~awake;
 
   always_comb begin
     local_data = 32'd0;
@@ -115,7 +118,7 @@ module mqd_ahb_slave #(
   logic [31:0] table_low;
   logic        request_clk;
 
-  assign accepting     = ((phase == PHASE_IDLE) | (phase == PHASE_ERROR_SECOND)) & ahb_hreadyout;
+  assign accepting     = (phase == PHASE_IDLE) | (phase == PHASE_ERROR_SECOND);
   assign address_phase = accepting & ahb_hsel & ahb_hready & ahb_htrans[1];
 
   always_ff @(posedge hclk) begin

@@ -1,0 +1,247 @@
+==========================================
+Kiewa-MQD floorplan, power grid and clocks
+==========================================
+
+1 Outline
+=========
+
+``kiewa_mqd`` is one flat hard macro. Its core holds the 13 SRAMs and the
+standard cells at a starting utilization of 53% of the synthesized cell area
+plus the SRAM area, with an aspect ratio (height over width) of 1.10. The SRAM
+area is given in the following table.
+
+==================  =====  ================  ==========
+SRAM                Count  Size (um)         Area (um2)
+==================  =====  ================  ==========
+fakeram_256x128     8      16.72 x 84.00     11,235.8
+fakeram_256x64      3      16.72 x 42.00     2,106.7
+fakeram7_64x256     2      33.25 x 46.80     3,112.2
+Total               13                       16,454.8
+==================  =====  ================  ==========
+
+The first synthesis of the full design at two lanes gave 61,021 cells
+(10,976 flops, 100 clock gates) in 8,055.7 um2, so the core is
+(8,055.7 + 16,454.8) / 0.53 = 46,246 um2, or 205.0 um wide and 225.6 um
+high. The flow rounds it to the row grid, and a 1 um margin on every side
+gives the die. The outline is sized before the scan flops are inserted,
+which add 0.073 um2 a flop (about 800 um2), and before placement buffers.
+The outline is fixed at RTL freeze.
+
+========================  ===================
+Item                      Value
+========================  ===================
+Core                      206.55 x 227.07 um
+Die                       208.62 x 229.28 um
+Aspect ratio              1.10
+Rows                      0.27 um, 841 in the core height
+========================  ===================
+
+2 Macro placement
+=================
+
+The SRAMs are placed by the flow script ``flow/macro_place.tcl``, which finds
+them by master and instance name and places them relative to the core edges.
+Every SRAM has its pins on one side (left in R0, on M4), and the orientation
+is chosen so that this pin face looks at the logic it serves. Positions are
+snapped so that the pins lie on M4 tracks, and every SRAM is fixed. The
+regions of the floorplan are listed below, with positions for the core of
+section 1 (x from the west edge of the core, y from its south edge).
+
+============  ============  ==============================================
+Region        x (um)        Contents
+============  ============  ==============================================
+North strip   full width    ``pt_in`` pins and the first pass-through
+              y 217-227     register
+West column   0-40          Limits copies (north, R180 over MY, pin faces
+                            east, clock pins meeting at the shared edge),
+                            ingress and parser (middle), sequence table
+                            (south, MY, pin face east)
+Bank field    44.2-154.1    Eight quote banks in two rows of four. Each
+                            row is two pairs, MY and R0, whose pin faces
+                            look at each other across a 20 um channel
+Centre band   y 94-133      Issue, crossbar read muxes, SEC-DED, both
+                            lanes' apply
+East column   173.3-206.6   Two output buffer SRAMs against the east edge,
+                            one in each bank row (R0, pin faces west), FIFO
+                            control and the out register between them
+South strip   full width    Second pass-through register and ``pt_out``
+              y 0-10        pins
+============  ============  ==============================================
+
+The bank field is centred between the west column and a clearance of 15 um
+in front of the output SRAMs. With the core of section 1, that clearance is
+18.2 um. The centre band is 227.07 - 2 x 10 - 2 x 84 = 39.1 um high.
+
+3 Keep-outs
+===========
+
+Rows are cut 1 um around every SRAM. The blockages below are created with
+the macros.
+
+=========================  ==========  ========  ==============================
+Blockage                   Size (um)   Density   Reason
+=========================  ==========  ========  ==============================
+Backs of two bank pairs    2 x 84      none      No useful row between halos
+Bank channel (4)           20 x 84     60%       Routing room for 2 x 395 pins
+West pin faces (2)         5 x 85, 5 x 42  50%   Hold buffers at SRAM inputs
+East pin faces (2)         5 x 46.8    50%       Hold buffers at SRAM inputs
+=========================  ==========  ========  ==============================
+
+The SRAM inputs need 50 ps of hold at every corner. About five hold buffers an
+input fit in the reserves and channels: a bank has 266 inputs, and five
+BUFx2 cells an input take 78 um2 of the 1,680 um2 of a channel.
+
+4 Pins
+======
+
+Every port is placed by ``flow/pins.tcl`` on the edge of its interface. West
+and east pins alternate between M4 and M6, so that two neighbours on one
+layer are two places apart. The pins are listed in the following table.
+
+==========  ===========================================  ======  ======================
+Edge        Ports, in order                              Layers  Span
+==========  ===========================================  ======  ======================
+West        ``hclk``, ``hresetn``, ``ahb_*``;            M4, M6  y 10 to 217, evenly
+            ``in_*`` with ``clk_core`` and
+            ``rst_core_n`` at its middle; ``rs_*``
+West        ``scan_en``, ``scan_in``, ``scan_out``       M4, M6  South strip
+East        ``out_*``                                    M4, M6  Between the output SRAMs
+North       ``pt_in[0]`` to ``pt_in[287]``, west first   M5      x 10 to 197
+South       ``pt_out[0]`` to ``pt_out[287]``             M5      Same x as ``pt_in``
+==========  ===========================================  ======  ======================
+
+Bit ``i`` of ``pt_in`` and of ``pt_out`` share one x, so each pass-through
+bit runs straight across the bank field on M5, which the SRAMs leave free.
+
+5 Power grid
+============
+
+Signals use M1 to M7 and the supplies use M8 and M9 alone. The grid is given
+in the following table.
+
+=====  ==========  ===========  =========  ====================================
+Layer  Width (um)  Pitch (um)   Region     Connection
+=====  ==========  ===========  =========  ====================================
+M1     0.018       0.54         Rows       Follows the cell rails
+M2     0.018       0.54         Rows       Via to M1 along the rails
+M9     0.800       5.40 a pair  Core       Via stack to every M2 rail it
+                                           crosses, and to the SRAMs' M4 bars
+M8     0.800       5.40 a pair  SRAMs      Via to M9
+=====  ==========  ===========  =========  ====================================
+
+A VDD and a VSS strap form a pair 1.0 um apart, so any 16.72 um wide SRAM has
+at least one pair over it. The stacks from M9 to M2 are at most four cuts
+wide, so that they block little of M3 to M7, and every via array of the grid
+uses a cut pitch of 0.114 um, which keeps the V6 and V8 cut spacing. M8 is
+used only over the SRAMs, because an M8 strap parallel to the rails over a row
+would cover the rails under it and leave them no room for a stack. The block's
+supply pins are the M9 straps. The flow checks that every supply pin is on
+its net and that both grids are whole after the grid is built and again after
+placement.
+
+6 Clocks and constraints
+========================
+
+``clk_core`` runs at 805.66 MHz (1,241.2 ps) and ``hclk`` at 250 MHz, with
+37 ps of setup and 8 ps of hold uncertainty. Timing is read at SS (0.63 V,
+100 C) for setup and at FF for hold. The mode SDCs are
+``constraints/kiewa_mqd_func.sdc`` and ``constraints/kiewa_mqd_shift.sdc``.
+In shift both clocks run at 10 ns and ``scan_en`` is held high. The flow uses
+the functional SDC with ``scan_en`` left free, so that shift paths are timed
+at the functional period and get hold repair.
+
+Port budgets count from the mean clock arrival at the registers. Every port
+has a driver of BUFx4_ASAP7_75t_L and a load of 10 fF. The budgets are given
+in the following table.
+
+=============================  =========  ============  =============
+Ports                          Clock      func (ps)     shift (ps)
+=============================  =========  ============  =============
+``in_*``, ``rs_*``             clk_core   560           3,000
+``out_*``                      clk_core   620           3,000
+``pt_*``                       clk_core   680           3,000
+``ahb_*``                      hclk       1,600         3,000
+``scan_*``, chains 0 to 6      clk_core   372.4         3,000
+``scan_in[7]``, ``scan_out[7]``  hclk     1,200         3,000
+``rst_core_n``, ``hresetn``    own clock  bound below   bound below
+=============================  =========  ============  =============
+
+The exceptions are the same in both modes. Each is a bound, with the hold
+check dropped, as listed below.
+
+===================================  ===========  ======================================
+Paths                                Bound (ps)   Reason
+===================================  ===========  ======================================
+From ``rst_core_n``, ``hresetn``     1,241.2      Asynchronous assertion into the reset
+                                                  synchronizers
+``hclk`` to ``clk_core``             1,241.2      Request level into a two-flop
+                                                  synchronizer, data held stable
+``clk_core`` to ``hclk``             1,241.2      Acknowledge and read data, the same
+===================================  ===========  ======================================
+
+The long-life grade is applied by ``constraints/kiewa_mqd_grade.tcl``, which
+both SDCs read after the port drivers and loads. It holds plain SDC commands
+only, so that the hand-off SDC can carry it. Its values are given below.
+
+=====================================  ========  =========
+Item                                   Late      Early
+=====================================  ========  =========
+Cell delay, data and clock             1.092     0.950
+Net delay                              1.050     0.950
+SRAM cell delay (typical-only views)   1.144     0.900
+Max transition, clock nets             90 ps
+Max transition, data nets              160 ps
+=====================================  ========  =========
+
+7 Scan
+======
+
+After the floorplan, every plain flop (DFFHQN) is replaced by the scan flop of
+the same drive and Vt (SDFH), whose SE pin takes ``scan_en``. Both have only an
+inverted output, so the function is unchanged. The four asynchronous flops of
+the reset synchronizers stay out of scan. After global placement the flops are
+ordered along a serpentine of 10.8 um bands and stitched into eight chains, as
+given below. No chain ends on the first stage of a synchronizer.
+
+=======  ===========  ==========================================
+Chains   Clock        Flops
+=======  ===========  ==========================================
+0 to 6   ``clk_core``  Equal runs of the serpentine order
+7        ``hclk``      Every ``hclk`` flop, no lockup latch needed
+=======  ===========  ==========================================
+
+8 Flow and checks
+=================
+
+``make synth``, ``make floorplan`` and ``make place`` run the stages of the
+flow into ``build/flow`` with their databases kept. A stage runs again only
+when the hash of its input files, its settings and the stage before it has
+changed. The flow stops with an error on an unconstrained endpoint or an
+exception that covers no path (after global placement), a constraint that
+names nothing (when the SDC is read), an illegal macro placement (after
+macro placement) and an unconnected supply (after the grid and after
+placement).
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+database and the flow settings. It prints each figure and fails on any of
+the limits below, or on an input that it cannot read.
+
+=====================  ==================================================
+Check                  Limit
+=====================  ==================================================
+Outline                Aspect ratio at most 1.3
+Utilization            Flow starts at 53%; placed at most 65%
+Keep-outs              No cell in an SRAM halo; bank channels at least
+                       20 um; output SRAMs at least 15 um from the banks
+Orientation            Limits and sequence SRAMs face east, output SRAMs
+                       face west against the east edge, each bank faces
+                       another across its channel
+Pins                   Side and layer of section 4
+Scan                   Every flop a scan flop on one of 8 chains from
+                       ``scan_in`` to ``scan_out``, one clock a chain
+Layers                 Signals to M7; supply straps on M8 and M9 only
+Grade                  Values of section 6, read by both SDCs
+=====================  ==================================================
+
+``make check-floorplan-bad`` runs the same check on the settings and grade
+script of ``tests/cases/check_floorplan_bad``, which must fail.
