@@ -15,7 +15,7 @@ execution-report bus of the gateway crosses the block from north to south
 through two registers.
 
 The block is one flat hard macro, ``kiewa_mqd``, in ASAP7 at the long-life
-grade. It holds 13 SRAM macros and about 50,000 cells.
+grade. It holds 13 SRAM macros and about 61,000 cells (section 11).
 
 The main figures are given in the following table.
 
@@ -608,3 +608,25 @@ fakeram_256x64      3      16.72 x 42.0      2,106.7     Limits (2), sequence
 fakeram7_64x256     2      33.25 x 46.8      3,112.2     Output buffer
 Total               13                       16,454.7
 ==================  =====  ================  ==========  =====================
+
+11 Sizing
+=========
+
+The lane count was set at the first synthesis, which was run at both values
+of ``LANES``. The counts are given below.
+
+=======================  ===========  ===========
+Figure                   LANES = 2    LANES = 3
+=======================  ===========  ===========
+Cells                    61,035       85,846
+Flops                    10,980       13,921
+Cell area (um2)          8,065.3      11,423.2
+SRAM macros              13           14
+=======================  ===========  ===========
+
+Two lanes are kept. A third lane would be kept only if it came nearer the
+planned 50,000 cells, raised the sustained rate on random series and held
+its budgets at placement, and it fails the first condition. With two lanes
+the random-series workload holds the input in 29.0% of offered cycles. The
+planned size is corrected to about 61,000 cells, the size of the design as
+built, and no logic was added or removed to reach a figure.
