@@ -23,8 +23,10 @@ unit:
 	python3 tests/test_ref_model.py
 
 # Function checks of the sign-off command
+SIGNOFF_THREADS ?= 4
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps on the placed database
 signoff-early: place

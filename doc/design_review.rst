@@ -68,7 +68,7 @@ DR-14   A series in "no quote" cannot get a first   Opening entries carry absolu
 DR-15   The first complete message after a core     ``in_tuser`` marks headers; the decoder     Bench run ``test=resets``
         reset is discarded up to its ``in_tlast``   hunts for a header, not for ``in_tlast``
 DR-16   Two-word messages from alternating          The buffered update writes in the next      Bench run ``test=sequence`` (rate check);
-        sessions hold the input every third cycle   free cycle; the input is held only when a   issue pipeline model
+        sessions hold the input every third cycle   free cycle; the input is held only when a   message protocol model
                                                     new update finds the buffer full
 DR-17   The asynchronous reset reaches some bits    Two plain flops after each reset            Four-state reset simulation; RTL review of
         of the out register before ``out_tvalid``   synchronizer, so reset asserts at an edge   ``mqd_reset_sync``

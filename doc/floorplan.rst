@@ -75,17 +75,20 @@ in front of the output SRAMs. With the core of section 1, that clearance is
 3 Keep-outs
 ===========
 
-Rows are cut 1 um around every SRAM. The blockages below are created with
-the macros.
+Rows are cut 1 um around every SRAM, and a full blockage fills the 2 um
+between the backs of two bank pairs. Global placement is steered by the
+partial blockages below. The legalizer would treat them as full blockages, so
+they are removed after global placement, and the floorplan check measures
+the density that they left instead.
 
-=========================  ==========  ========  ==============================
-Blockage                   Size (um)   Density   Reason
-=========================  ==========  ========  ==============================
-Backs of two bank pairs    2 x 84      none      No useful row between halos
-Bank channel (4)           20 x 84     60%       Routing room for 2 x 395 pins
-West pin faces (2)         5 x 85, 5 x 42  50%   Hold buffers at SRAM inputs
-East pin faces (2)         5 x 46.8    50%       Hold buffers at SRAM inputs
-=========================  ==========  ========  ==============================
+=========================  ===============  ========  ==========================
+Region                     Size (um)        Density   Reason
+=========================  ===============  ========  ==========================
+Bank channel (4)           20 x 84          60%       Routing room for the pins
+                                                      of two banks
+West pin faces (2)         5 x 85, 5 x 42   50%       Hold buffers at the inputs
+East pin faces (2)         5 x 46.8         50%       Hold buffers at the inputs
+=========================  ===============  ========  ==========================
 
 The SRAM inputs need 50 ps of hold at every corner. About five hold buffers an
 input fit in the reserves and channels: a bank has 266 inputs, and five
@@ -232,7 +235,9 @@ Check                  Limit
 Outline                Aspect ratio at most 1.3
 Utilization            Flow starts at 53%; placed at most 65%
 Keep-outs              No cell in an SRAM halo; bank channels at least
-                       20 um; output SRAMs at least 15 um from the banks
+                       20 um wide and at most 60% full; other pin faces
+                       at most 50% full; output SRAMs at least 15 um
+                       from the banks
 Orientation            Limits and sequence SRAMs face east, output SRAMs
                        face west against the east edge, each bank faces
                        another across its channel

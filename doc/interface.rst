@@ -21,7 +21,9 @@ falls while the block holds its input for one of these reasons:
 
 - the entry queue in front of the issue stage is full (bank conflicts or a
   full output buffer),
-- the resend queue is full and a header reaches S1,
+- the resend queue is full and a header reaches S1 (Kiewa-MQD specification,
+  section 5.1),
+- an AHB logon write waits for its session's queued resend requests,
 - a header's table update needs the write buffer while it is still full
   (consecutive messages without entries),
 - an AHB table access waits for the sequence table port.
@@ -84,8 +86,8 @@ Two entries of one series in one word   Sequential in input order. The second en
 Two entries of one series in            Sequential in input order, whatever the number of words or
 consecutive words                       cycles between them.
 Two series of one bank in one word      Sequential. The second issues one cycle later.
-A read against the writes of five       The read waits one cycle. Results are sequential.
-cycles earlier
+A read against the writes of five       The read waits while the bank is written, up to five cycles.
+cycles earlier                          Results are sequential.
 AHB limit write against entries in      Each entry uses either the old or the new row, never a mix.
 flight                                  An entry whose last word is accepted after the write's OKAY
                                         uses the new row. An entry that has left on ``out_tdata``

@@ -267,13 +267,17 @@ Condition            Disposition      Resend request               New ``e``
 The request includes ``n`` because that message is dropped too. Every later
 message past the gap queues its own request, until ``e`` arrives. Once a
 resent run has filled the gap, new traffic is accepted at once. The expected
-number wraps from 2^64 - 1 to 1, never to 0.
+number wraps from 2^64 - 1 to 1, never to 0. Only an accepted header
+writes the table.
 
 The resend queue holds four requests. While the queue is full, a header
 is held in S1 until the queue has room, so a request is never lost. The
 hold is decided before the table is compared, so it also holds a header that
 turns out to need no request. The table is written by software over AHB to open a session
-(logon) or to close it (write 0).
+(logon) or to close it (write 0). A logon write waits, holding the input,
+until the resend queue holds no request of its session, so that no request
+queued before a logon is presented after it. Requests queued before a close
+are still presented.
 
 5.2 Expansion
 -------------
@@ -379,8 +383,9 @@ Case                                    Outcome
 ======================================  ==============================================
 Two entries of one series in one word   Second issues one cycle later, forwards
 Two series of one bank in one word      Second issues one cycle later, reads
-Read of bank ``b`` at ``t``, write of   Entry waits one cycle
-``b`` from ``t`` - 5, other series
+Read of bank ``b`` at ``t``, write of   Entry waits one cycle for each issue
+``b`` from ``t`` - 5, other series      cycle in a row that wrote ``b``, at
+                                        most five
 Read of series ``x`` at ``t``, ``x``    Entry forwards, no wait
 issued in ``t`` - 1 to ``t`` - 5
 Series in ascending order, two a word,  No conflict, two entries a cycle
@@ -415,10 +420,15 @@ AHB access. Entry words leave the port free, so messages with entries never
 wait for it. A header that finds its session in the write buffer, or in the
 header one cycle ahead of it, takes the number from there. The input is held
 for one cycle only when a new update needs the write buffer while it is
-still full, as with consecutive messages that have no entries.
+still full, as with consecutive messages that have no entries. An update for
+the session already in the buffer replaces it. A header that waits in S2
+keeps the number it selected.
 
 An AHB access of the table takes the port in a cycle with no header read and
-passes through the write buffer in the same way as a header.
+passes through the write buffer in the same way as a header, so it is
+ordered after the header ahead of it. A pending access holds the next header
+so that a cycle without a header read comes, and a stream of messages
+without entries cannot hold the access back.
 
 6.5 Output buffer
 -----------------
@@ -630,3 +640,19 @@ its budgets at placement, and it fails the first condition. With two lanes
 the random-series workload holds the input in 29.0% of offered cycles. The
 planned size is corrected to about 61,000 cells, the size of the design as
 built, and no logic was added or removed to reach a figure.
+
+12 Model checking
+=================
+
+The message protocol of the sequence tracker and the issue-to-write
+pipeline were model-checked with Murphi (``make model``) at the smallest
+sizes at which requests collide. Their contents, sizes, omissions and run
+figures are given in Kiewa-MQD sequence and issue models. The points they
+settled are in sections 5.1, 6.2 and 6.4: a logon waits for its session's
+queued requests, a waiting header keeps its number, a rule-2 wait lasts up to
+five cycles, and a pending AHB table access is not starved. The pipeline
+model also shows that the fifth window stage is not needed for correct data,
+only to avoid a one-cycle wait of a same-series entry. The window covers the
+five previous clock cycles whether or not they issued, and an opening entry
+reads or forwards like a delta entry, so a double error in its base also
+gives status 7.
