@@ -277,7 +277,8 @@ turns out to need no request. The table is written by software over AHB to open 
 (logon) or to close it (write 0). A logon write waits, holding the input,
 until the resend queue holds no request of its session, so that no request
 queued before a logon is presented after it. Requests queued before a close
-are still presented.
+are still presented. A logon write therefore waits as long as ``rs_ready`` stays low
+with a request of its session queued.
 
 5.2 Expansion
 -------------

@@ -76,7 +76,9 @@ module mqd_seq_tracker
   // A header reads the table as it enters S1, so that its decision is ready
   // when it leaves S1. The port serves, in order: that read, an AHB access,
   // the write buffer. An AHB access waits while a header is in S1, so that
-  // it is ordered after that header's update.
+  // it is ordered after that header's update. It also waits for the logon
+  // check of the resend queue, which is registered, so every access waits
+  // at least one cycle after its request rises.
   typedef struct packed {
     logic [7:0]  session;
     logic [63:0] value;
@@ -87,6 +89,7 @@ module mqd_seq_tracker
   logic        access_taken;
   logic        access_take;
   logic        access_reads;
+  logic        access_clear;
   logic        drain;
   logic        hold_write;
 
@@ -103,7 +106,7 @@ module mqd_seq_tracker
 
   assign header_moves = s1_valid & s1_ready & s1_header;
   assign header_waits = s1_present & s1_header;
-  assign access_take  = table_request & ~access_taken & ~header_load & ~header_waits & ~hold_write & ~sweeping;
+  assign access_take  = table_request & access_clear & ~access_taken & ~header_load & ~header_waits & ~hold_write & ~sweeping;
   assign access_reads = access_take & ~table_write;
   assign drain        = buffer_valid & ~header_load & ~access_reads & ~sweeping;
 
@@ -473,6 +476,42 @@ module mqd_seq_tracker
   assign rs_last    = queue[0].last;
 
   // ==========================================================================
+  // Logon check
+  // ==========================================================================
+
+  // A logon (a nonzero table write) is not taken while the queue holds a
+  // request of its session or a header of its session is in S1, because the
+  // session layer would take such a request for the new logon. A close is
+  // not checked, and its session's requests are still presented. The access
+  // holds the input while it waits, so the queue drains through rs_ready
+  // alone. A header in S1 is counted whether or not it finds a gap, to keep
+  // the late compare and s1_ready out of the check.
+  logic logon;
+  logic session_queued;
+
+  assign logon = table_write & (table_write_data != 64'd0);
+
+  always_comb begin
+    session_queued = header_waits & (s1_session == table_session);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if ((3'(i) < queue_count) && (queue[i].session == table_session)) begin
+        session_queued = 1'b1;
+      end
+    end
+  end
+
+  // The check sees the queue one cycle late. It includes the header that
+  // leaves S1 in that cycle, and a header that enters S1 keeps the access
+  // out by itself.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_clear <= 1'b0;
+    end else begin
+      access_clear <= table_request & ~(logon & session_queued);
+    end
+  end
+
+  // ==========================================================================
   // Holds
   // ==========================================================================
 
@@ -524,6 +563,8 @@ module mqd_seq_tracker
         else $error("AHB access computed beside a header in S1");
       assert (!(sweeping && (header_load || table_request)))
         else $error("table used during the sweep");
+      assert (!(access_take && logon && session_queued))
+        else $error("logon taken with a request of its session queued");
     end
   end
 

@@ -105,9 +105,18 @@ module mqd_seq_tracker_tb;
 
   // The table as the port order sees it: headers and accesses act in the
   // cycle in which they take the port.
+  typedef struct packed {
+    logic [7:0]  session;
+    logic [63:0] first;
+    logic [63:0] last;
+    logic [15:0] logon;
+  } request_t;
+
   logic [63:0] model [256];
+  logic [15:0] logon_count [256];
   decision_t   expected_decisions [$];
-  logic [71:0] expected_requests [$];
+  request_t    expected_requests [$];
+  request_t    presented [$];
   logic [63:0] expected_read;
   int          headers;
   int          requests;
@@ -115,6 +124,9 @@ module mqd_seq_tracker_tb;
   int          wraps = 0;
   int          write_holds = 0;
   int          queue_holds = 0;
+  int          logon_waits = 0;
+  int          kept_waits = 0;
+  int          writes_done = 0;
 
   function automatic logic [63:0] next_number(input logic [63:0] number);
     return (number == '1) ? 64'd1 : number + 64'd1;
@@ -139,8 +151,7 @@ module mqd_seq_tracker_tb;
           end
         end else if (s1_seq > stored) begin
           want.disposition = DISP_GAP;
-          expected_requests.push_back({s1_session, stored});
-          expected_requests.push_back({8'd0, s1_seq});
+          expected_requests.push_back({s1_session, stored, s1_seq, logon_count[s1_session]});
         end else begin
           want.disposition = DISP_DUPLICATE;
         end
@@ -150,6 +161,9 @@ module mqd_seq_tracker_tb;
       if (u_tracker.access_take) begin
         if (table_write) begin
           model[table_session] = table_write_data;
+          if (table_write_data != 0) begin
+            logon_count[table_session]++;
+          end
         end else begin
           expected_read = model[table_session];
         end
@@ -170,16 +184,23 @@ module mqd_seq_tracker_tb;
         end
       end
       if (rs_valid && rs_ready) begin
-        logic [71:0] first;
-        logic [71:0] last;
-        first = expected_requests.pop_front();
-        last  = expected_requests.pop_front();
-        if ({rs_session, rs_first} !== first || rs_last !== last[63:0]) begin
+        request_t want;
+        want = expected_requests.pop_front();
+        if (rs_session !== want.session || rs_first !== want.first || rs_last !== want.last) begin
           $display("ERROR: request %h %h..%h, expected %h %h..%h", rs_session, rs_first, rs_last,
-                   first[71:64], first[63:0], last[63:0]);
+                   want.session, want.first, want.last);
           errors++;
         end
+        if (want.logon != logon_count[want.session]) begin
+          $display("ERROR: request %h %h..%h of logon %0d presented after logon %0d", want.session,
+                   want.first, want.last, want.logon, logon_count[want.session]);
+          errors++;
+        end
+        presented.push_back({rs_session, rs_first, rs_last, want.logon});
         requests++;
+      end
+      if (table_done && table_write) begin
+        writes_done++;
       end
       if (table_done && !table_write) begin
         if (table_read_data !== expected_read) begin
@@ -204,6 +225,9 @@ module mqd_seq_tracker_tb;
   bit  traffic = 1'b0;
   int  offered;
   int  moved;
+
+  // Directed mass quote headers, session and number
+  logic [71:0] script [$];
 
   // Headers in P2, then in S1 until they move
   always @(posedge clk) begin
@@ -236,6 +260,14 @@ module mqd_seq_tracker_tb;
           p2_session <= session;
           p2_seq     <= number;
           offered++;
+        end else if (script.size() > 0) begin
+          logic [71:0] scripted;
+          scripted = script.pop_front();
+          p2_valid   <= 1'b1;
+          p2_reads   <= 1'b1;
+          p2_session <= scripted[71:64];
+          p2_seq     <= scripted[63:0];
+          offered++;
         end else begin
           p2_valid <= 1'b0;
         end
@@ -254,6 +286,18 @@ module mqd_seq_tracker_tb;
     end
     if (!reset && s1_valid_reg && s1_reads && quote_hold) begin
       queue_holds++;
+    end
+    if (!reset && table_request && !u_tracker.access_taken && table_write && table_write_data != 0) begin
+      foreach (expected_requests[i]) begin
+        if (expected_requests[i].session == table_session) begin
+          logon_waits++;
+          break;
+        end
+      end
+    end
+    if (!reset && s1_valid_reg && !(s1_valid && s1_ready) && u_tracker.drain &&
+        u_tracker.buffer.session == s1_session) begin
+      kept_waits++;
     end
   end
 
@@ -306,8 +350,65 @@ module mqd_seq_tracker_tb;
     @(posedge clk);
   endtask
 
+  task automatic send(input int session, input logic [63:0] number);
+    script.push_back({8'(session), number});
+  endtask
+
+  task automatic settle();
+    while (script.size() > 0 || p2_valid || s1_valid_reg) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Queue an AHB table write without waiting for it
+  task automatic post_write(input int session, input logic [63:0] number);
+    logons.push_back({8'(session), number});
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic finish_write(input int limit, input string what);
+    int count;
+    count = 0;
+    while (logons.size() > 0 || table_request) begin
+      if (count == limit) begin
+        $display("ERROR: %s", what);
+        errors++;
+        break;
+      end
+      count++;
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic check_request(input int index, input int session, input logic [63:0] first,
+                               input logic [63:0] last);
+    if (index >= presented.size()) begin
+      $display("ERROR: request %0d (%0d, %0d, %0d) not presented", index, session, first, last);
+      errors++;
+    end else if (presented[index].session != 8'(session) || presented[index].first != first ||
+                 presented[index].last != last) begin
+      $display("ERROR: request %0d is (%0d, %0d, %0d), expected (%0d, %0d, %0d)", index,
+               presented[index].session, presented[index].first, presented[index].last, session, first, last);
+      errors++;
+    end
+  endtask
+
+  // The write must still be waiting after the given number of cycles
+  task automatic check_waiting(input int cycles, input int done_before, input int headers_before,
+                               input string what);
+    repeat (cycles) @(posedge clk);
+    if (writes_done != done_before || headers != headers_before || !rs_valid) begin
+      $display("ERROR: %s", what);
+      errors++;
+    end
+  endtask
+
   int seed;
   int rate_start;
+  int mark;
+  int done_mark;
+  int header_mark;
+  int kept_mark;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -315,7 +416,8 @@ module mqd_seq_tracker_tb;
     end
     void'($urandom(seed));
     for (int i = 0; i < 256; i++) begin
-      model[i] = '0;
+      model[i]       = '0;
+      logon_count[i] = '0;
     end
     headers  = 0;
     requests = 0;
@@ -328,8 +430,118 @@ module mqd_seq_tracker_tb;
       @(posedge clk);
     end
 
-    // Closed sessions, then logons and traffic with gaps and duplicates
+    // Closed sessions
     run_phase(50);
+
+    // ------------------------------------------------------------------------
+    // Logon with a request of the previous logon queued
+    // ------------------------------------------------------------------------
+
+    // Request (0, 1, 2) waits on rs_ready low. The second logon must wait for
+    // it, with the header sent meanwhile held until the logon is done.
+    logon(0, 64'd1);
+    rs_percent = 0;
+    repeat (2) @(posedge clk);
+    mark = presented.size();
+    send(0, 64'd2);
+    settle();
+    done_mark   = writes_done;
+    header_mark = headers;
+    post_write(0, 64'd1);
+    send(0, 64'd5);
+    check_waiting(30, done_mark, header_mark, "logon done, or header taken, with a request of the old logon queued");
+    rs_percent = 100;
+    finish_write(50, "logon still waiting after the resend queue drained");
+    settle();
+    repeat (10) @(posedge clk);
+    check_request(mark, 0, 64'd1, 64'd2);
+    check_request(mark + 1, 0, 64'd1, 64'd5);
+
+    // ------------------------------------------------------------------------
+    // Close between two logons
+    // ------------------------------------------------------------------------
+
+    // The close is done at once and its session's request stays queued. The
+    // next logon waits until that request is presented.
+    logon(0, 64'd1);
+    rs_percent = 0;
+    repeat (2) @(posedge clk);
+    mark = presented.size();
+    send(0, 64'd3);
+    settle();
+    done_mark = writes_done;
+    post_write(0, 64'd0);
+    finish_write(20, "close waited for the resend queue");
+    if (presented.size() != mark || !rs_valid) begin
+      $display("ERROR: request of a closed session not kept");
+      errors++;
+    end
+    done_mark   = writes_done;
+    header_mark = headers;
+    post_write(0, 64'd7);
+    send(0, 64'd9);
+    check_waiting(30, done_mark, header_mark, "logon after a close done with a request of the old logon queued");
+    rs_percent = 100;
+    finish_write(50, "logon after a close still waiting after the resend queue drained");
+    settle();
+    repeat (10) @(posedge clk);
+    check_request(mark, 0, 64'd1, 64'd3);
+    check_request(mark + 1, 0, 64'd7, 64'd9);
+
+    // ------------------------------------------------------------------------
+    // Number kept while a header waits
+    // ------------------------------------------------------------------------
+
+    // Four requests of session 1 fill the queue, then 0/1 and 0/3 arrive.
+    // The fifth request must start at 2, the number after 0/1.
+    logon(0, 64'd1);
+    logon(1, 64'd1);
+    rs_percent = 0;
+    repeat (2) @(posedge clk);
+    mark = presented.size();
+    for (int k = 0; k < 4; k++) begin
+      send(1, 64'd3);
+    end
+    send(0, 64'd1);
+    send(0, 64'd3);
+    while (script.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (6) @(posedge clk);
+    rs_percent = 100;
+    settle();
+    repeat (10) @(posedge clk);
+    check_request(mark + 4, 0, 64'd2, 64'd3);
+
+    // The fourth request of session 1 comes between 0/1 and 0/3, so 0/3
+    // waits on the full queue with its number in the write buffer, which
+    // drains during the wait.
+    logon(0, 64'd1);
+    logon(1, 64'd1);
+    rs_percent = 0;
+    repeat (2) @(posedge clk);
+    mark      = presented.size();
+    kept_mark = kept_waits;
+    for (int k = 0; k < 3; k++) begin
+      send(1, 64'd3);
+    end
+    send(0, 64'd1);
+    send(1, 64'd3);
+    send(0, 64'd3);
+    while (script.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (6) @(posedge clk);
+    rs_percent = 100;
+    settle();
+    repeat (10) @(posedge clk);
+    check_request(mark + 4, 0, 64'd2, 64'd3);
+    if (kept_waits == kept_mark) begin
+      $display("ERROR: no header waited while the buffer drained its session");
+      errors++;
+    end
+
+    // Logons and traffic with gaps and duplicates
     for (int s = 0; s < 4; s++) begin
       logon(s, 64'(s + 1));
     end
@@ -371,15 +583,16 @@ module mqd_seq_tracker_tb;
 
     if (expected_decisions.size() != 0 || expected_requests.size() != 0) begin
       $display("ERROR: %0d decisions and %0d requests missing", expected_decisions.size(),
-               expected_requests.size() / 2);
+               expected_requests.size());
       errors++;
     end
-    if (wraps == 0 || write_holds == 0 || queue_holds == 0) begin
-      $display("ERROR: not reached: %0d wraps, %0d buffer holds, %0d queue holds", wraps, write_holds, queue_holds);
+    if (wraps == 0 || write_holds == 0 || queue_holds == 0 || logon_waits == 0) begin
+      $display("ERROR: not reached: %0d wraps, %0d buffer holds, %0d queue holds, %0d logon waits", wraps,
+               write_holds, queue_holds, logon_waits);
       errors++;
     end
-    $display("tracker: %0d headers, %0d requests, %0d reads, %0d wraps, %0d buffer holds, %0d queue holds",
-             headers, requests, reads, wraps, write_holds, queue_holds);
+    $display("tracker: %0d headers, %0d requests, %0d reads, %0d wraps, %0d buffer holds, %0d queue holds, %0d logon waits",
+             headers, requests, reads, wraps, write_holds, queue_holds, logon_waits);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
