@@ -71,7 +71,9 @@
       "+test=hclk_reset",
       "+test=backpressure",
       "+test=review",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=boundaries",
+      "+test=crossing +core_ns=5.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,13 +55,15 @@ The slave follows AMBA 3 AHB-Lite. An ERROR response takes two cycles, with
 ``ahb_hreadyout`` low in the first. Accesses to core resources (counters,
 limits, sequence table) take wait states while they cross to ``clk_core``.
 
-``ahb_hreadyout`` is low from the edge at which the ``hclk`` reset takes
-effect until the crossing has left reset, a few cycles after ``hresetn``
-rises. Where HREADY follows this slave's HREADYOUT, the first transfer after
-reset is therefore extended by wait states. Where HREADY comes from another
-slave, a transfer that reaches this slave before the crossing is awake ends
-with ERROR, and one that reaches it while its synchronized reset is still
-asserted (up to four ``hclk`` cycles after ``hresetn`` rises) is not seen.
+``ahb_hreadyout`` falls as soon as ``hresetn`` is asserted, however short
+the pulse, and stays low until the synchronized reset has been released and
+the crossing has left reset, a few cycles after ``hresetn`` rises. Where
+HREADY follows this slave's HREADYOUT, the first transfer after reset is
+therefore extended by wait states and then performed. Where HREADY comes
+from another slave, a transfer that reaches this slave before the crossing
+is awake ends with ERROR, and one that reaches it while its synchronized
+reset is still asserted (up to four ``hclk`` cycles after ``hresetn`` rises)
+is not seen.
 Note that the AMBA rule for a slave to drive HREADYOUT high during reset is
 not followed.
 

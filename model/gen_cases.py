@@ -70,11 +70,20 @@ EXPECT_OKAY = 0
 EXPECT_ERROR = 1
 EXPECT_EITHER = 2
 EXPECT_ABORTED = 3
+EXPECT_OKAY_OR_CUT = 4
 COMPARE_EXACT = 0
 COMPARE_RANGE = 1
 COMPARE_EITHER = 2
 COMPARE_MASK = 3
 CONTINUE = 0xFFFFFFFF
+
+# Shortest core reset the bench applies, in clk_core edges
+SHORT_RESET = 3
+
+
+def read_expect(expect):
+    """Response field of a read command; a read that a reset may cut sets bit 4."""
+    return 1 << 4 if expect == EXPECT_OKAY_OR_CUT else expect
 
 
 # ----------------------------------------------------------------------------
@@ -244,14 +253,14 @@ class Run:
         if expect is None:
             expect = EXPECT_ERROR if response == RESP_ERROR else EXPECT_OKAY
         self.cmd(OP_AHB_READ, self._address(address, size, pipe), data or 0, 0,
-                 COMPARE_EXACT << 2 | expect)
+                 COMPARE_EXACT << 2 | read_expect(expect))
 
     def ahb_write_raw(self, address, data, expect):
         """A write that the model does not see, for outcomes it models itself."""
         self.cmd(OP_AHB_WRITE, self._address(address, 2, False), data, expect)
 
     def ahb_read_raw(self, address, expect):
-        self.cmd(OP_AHB_READ, self._address(address, 2, False), 0, 0, COMPARE_EXACT << 2 | expect)
+        self.cmd(OP_AHB_READ, self._address(address, 2, False), 0, 0, COMPARE_EXACT << 2 | read_expect(expect))
 
     def ahb_read_range(self, address, low, high):
         self.cmd(OP_AHB_READ, self._address(address, 2, False), low, high,
@@ -483,7 +492,7 @@ class Ascending:
         self.quoted = set()
         self.slots = []
 
-    def message(self, session, seq, words, latency=False):
+    def message(self, session, seq, words, latency=False, nostall=False):
         rng = self.run.rng
         entries = []
         self.slots.append(["D"])
@@ -502,7 +511,7 @@ class Ascending:
                                          rng.randint(0, 40), rng.randint(0, 40), 0, 0))
             self.slots.append(pair)
             self.position += 1
-        return self.run.message(session, seq, entries, latency=latency)
+        return self.run.message(session, seq, entries, latency=latency, nostall=nostall)
 
 
 def run_workload():
@@ -778,6 +787,21 @@ def run_sequence():
         position += 2
         run.message(session, 1 + number // 2, pair, nostall=True)
     run.drain()
+
+    # Dropped messages at line rate between accepted ones: their entries are
+    # discarded two a cycle, so the input is never held
+    run.logon(50, 1)
+    run.ahb_sync()
+    stream = Ascending(run, 128)
+    for number in range(8):
+        stream.message(50, run.model.table[50], 8, nostall=True)
+        session, seq = (60, 7) if number % 2 == 0 else (50, run.model.table[50] - 1 - number % 3)
+        dropped = [opening((2 * k + number) % 128, 10, 20) for k in range(48)]
+        run.message(session, seq, dropped, nostall=True)
+        stream.slots += [["D"]] + [[] for _ in range(24)]
+    assert issue_conflicts(stream.slots) == 0
+    run.drain()
+    run.read_seq(50)
     run.read_seq(40)
     run.read_seq(41)
     run.read_seq(30)
@@ -918,6 +942,8 @@ def run_malformed():
     # Products of every tick bit, in both slots
     multiplier_sweep(run, send, 2, first_class=8)
     run.drain()
+    product_sweep(run, send, 3, first_class=20)
+    run.drain()
     for session in (1, 2, 3):
         run.read_seq(session)
     run.check_counters()
@@ -925,6 +951,62 @@ def run_malformed():
     run.finish()
     run.end()
     return run
+
+
+def product_sweep(run, send, session, first_class):
+    """Full-width products of ticks and prices of every magnitude, on both lanes.
+
+    A full output buffer and a throttled out_tready keep issue waiting for
+    credits, so that it takes the entries two at a time.
+    """
+    rng = run.rng
+    top_price = (1 << 31) - 1
+    ticks = [rng.randint(1 << k, (2 << k) - 1) for k in range(16)]
+    for offset, tick in enumerate(ticks):
+        run.set_limits(first_class + offset, limits_row(tick, 0xFFFF, 0xFFFFFF, True))
+    run.ahb_sync()
+    run.out_ready(READY_LOW)
+    for number in range(12):
+        send(session, [opening(8 * (first_class + number % 16) + lane, 1, 2) for lane in range(24)])
+    run.send()
+    run.wait_cycles(300)
+    for _round in range(12):
+        entries = []
+        for number in range(32):
+            # The top tick bits feed the last compressors alone, so they come up more often
+            offset = rng.randrange(16) if rng.random() < 0.6 else rng.randrange(12, 16)
+            tick = ticks[offset]
+            series = 8 * (first_class + offset) + number % 8
+            record = run.model.store[series]
+            sizes = (rng.randint(0, 0xFFFFFF), rng.randint(0, 0xFFFFFF))
+            if record[4] and record[0] > 1 and rng.random() < 0.5:
+                # Delta within the band, mostly keeping both prices in range
+                moves = []
+                for base in record[:2]:
+                    low = max(-0xFFFF, -((base - 1) // tick))
+                    high = min(0xFFFF, (top_price - base) // tick)
+                    moves.append(rng.randint(low, high) if low <= high else rng.randint(-0xFFFF, 0xFFFF))
+                if record[0] + moves[0] * tick >= record[1] + moves[1] * tick and rng.random() < 0.8:
+                    moves = [max(-0xFFFF, -((record[0] - 1) // tick)), min(0xFFFF, (top_price - record[1]) // tick)]
+                entries.append(delta(series, moves[0], moves[1], *sizes))
+                continue
+            top = top_price // tick
+            draw = rng.random()
+            if draw < 0.75 and top >= 2:
+                ask = rng.randint(2, top) >> rng.randint(0, top.bit_length() - 2)
+                ask = max(ask, 2)
+                bid = rng.randint(1, ask - 1)
+            elif draw < 0.85:
+                bid = top - rng.randint(0, 1)
+                ask = min(top + rng.randint(0, 2), top_price)
+            else:
+                bid = rng.randint(-top_price - 1, top_price)
+                ask = rng.randint(-top_price - 1, top_price)
+            entries.append(opening(series, bid, ask, *sizes))
+        send(session, entries)
+    run.out_ready(READY_PERIODIC, 3, 1)
+    run.drain()
+    run.out_ready(READY_HIGH)
 
 
 def multiplier_sweep(run, send, session, first_class):
@@ -1195,6 +1277,27 @@ def run_core_reset():
         run.read_seq(254)
         run.read_seq(255)
     run.message(255, 0x8000001100030003, [])
+    run.drain()
+
+    # Shortest resets with every stage busy: nothing in flight at the reset
+    # reaches the ports after it
+    for step in range(8):
+        setup_core(run, (1, 2), range(8))
+        first = len(run.words)
+        for number in range(10):
+            run.message(1, run.model.table[1], [opening((16 * number + lane) % 64, 20 + lane, 70)
+                                                for lane in range(12)])
+            run.message(2, run.model.table[2], [])
+        run.send()
+        run.cmd(OP_WAIT_IN, first + 12 + 5 * step)
+        run.core_reset(SHORT_RESET, jump=len(run.words))
+        # STATUS reaches hclk through a synchronizer, so a pulse this short
+        # can still read as ready for two hclk cycles after its release
+        run.cmd(OP_WAIT_HCLK, 3)
+        run.wait_ready()
+        run.check_counters()
+    setup_core(run, (1,), range(8))
+    run.message(1, 1, [opening(5, 10, 20), delta(5, 1, 1)])
     run.drain()
     run.check_counters()
     run.finish()
@@ -1470,6 +1573,235 @@ def run_mixed():
     return run
 
 
+# ----------------------------------------------------------------------------
+# Run 11: entry boundaries at every byte offset
+# ----------------------------------------------------------------------------
+
+# Width codes of each entry length, two spellings where there are two
+LENGTH_CODES = {8: ((0, 0),), 10: ((0, 1), (1, 0)), 12: ((1, 1),), 14: ((0, 2), (2, 0)),
+                16: ((1, 2), (2, 1)), 20: ((2, 2),)}
+LENGTHS = sorted(LENGTH_CODES)
+BAD_FORMATS = (0x03, 0x0C, 0x20, 0x40, 0x80, 0x35, 0xE2, 0x1F)
+
+# Entries before the word under test, ending 2c bytes into it (c = 0 to 8)
+CARRIED = {0: ((), (8, 8)), 1: ((8, 10),), 2: ((20,), (8, 12)), 3: ((8, 14), (10, 12)),
+           4: ((8, 16), (12, 12)), 5: ((10, 16), (12, 14)), 6: ((8, 20), (14, 14)),
+           7: ((10, 20), (14, 16)), 8: ((12, 20), (16, 16))}
+
+
+class Boundaries:
+    """Messages built from raw bytes, with garbage past in_tkeep."""
+
+    def __init__(self, run, session):
+        self.run = run
+        self.session = session
+        self.seq = run.model.table[session]
+        self.series = itertools.count()
+        self.spelling = itertools.count()
+        self.history = []
+
+    def entry(self, length):
+        rng = self.run.rng
+        codes = LENGTH_CODES[length]
+        delta_code, size_code = codes[next(self.spelling) % len(codes)]
+        low, high = ((1, 100), (200, 20000), (40000, 1000000))[delta_code]
+        bid = rng.randint(low, high)
+        ask = bid + rng.randint(1, 27)
+        top = (0xFF, 0xFFFF, 0xFFFFFF)[size_code]
+        series = next(self.series) % 64
+        return Entry(series, bid, ask, rng.randint(0, top), rng.randint(0, top), opening=True,
+                     delta_code=delta_code, size_code=size_code).to_bytes()
+
+    def words(self, body, count, seq, empty_last=False):
+        rng = self.run.rng
+        head = pack_message(self.session, seq, [], count=count)[0]
+        if not body and not empty_last:
+            return [head]
+        head[2] = False
+        words = [head]
+        for start in range(0, len(body), 16):
+            chunk = body[start:start + 16]
+            padding = bytes(rng.getrandbits(8) for _ in range(16 - len(chunk)))
+            words.append([int.from_bytes(chunk + padding, "little"), rng.getrandbits(16), False, False])
+        if body:
+            words[-1][1] = (1 << (len(body) - 16 * (len(words) - 2))) - 1
+            words[-1][2] = True
+        if empty_last:
+            words[-1][2] = False
+            words[-1][1] = rng.getrandbits(16)
+            words.append([rng.getrandbits(128), 0, True, False])
+        return words
+
+    def message(self, body, count, empty_last=False):
+        words = self.words(body, count, self.seq, empty_last)
+        self.history.append((body, count, self.seq, empty_last))
+        self.run.raw_words(words, random_keep=False)
+        self.seq += 1
+
+    def repeat_dropped(self, number):
+        # The same bytes under a number already used: descriptor only
+        for body, count, seq, empty_last in self.history[-number:]:
+            self.run.raw_words(self.words(body, count, seq, empty_last))
+        self.history = []
+
+
+def run_boundaries():
+    run = Run("boundaries", 11)
+    start(run)
+    for klass in range(8):
+        run.set_limits(klass, limits_row(1, 0xFFFF, 0xFFFFFF, True))
+    run.logon(1, 1)
+    run.ahb_sync()
+    stream = Boundaries(run, 1)
+    rng = run.rng
+    formats = itertools.cycle(BAD_FORMATS)
+    second = itertools.cycle(LENGTHS)
+
+    for carried in range(9):
+        for prefix in CARRIED[carried]:
+            head = b"".join(stream.entry(length) for length in prefix)
+            counted = len(prefix)
+
+            # Everything counted ends with the tail of the carried entry
+            if carried:
+                room = max(16 - 2 * carried, 1)
+                extra = bytes(rng.getrandbits(8) for _ in range(rng.randint(1, room)))
+                stream.message(head, counted)
+                stream.message(head, counted, empty_last=True)
+                stream.message(head + extra, counted)
+
+            for first in LENGTHS:
+                one = stream.entry(first)
+                two_length = next(second)
+                two = stream.entry(two_length)
+                three = stream.entry(next(second))
+                offset = 2 * carried + first
+
+                # A good second entry and one more
+                stream.message(head + one + two + three, counted + 3)
+
+                # The second entry has a bad format; the rest is discarded
+                bad = bytes([next(formats)]) + two[1:]
+                stream.message(head + one + bad + three, counted + 3)
+
+                # The count ends with the first entry, exactly and with bytes after it
+                stream.message(head + one, counted + 1)
+                stream.message(head + one, counted + 1, empty_last=True)
+                room = 16 - offset % 16
+                extra = bytes(rng.getrandbits(8) for _ in range(rng.randint(1, room)))
+                stream.message(head + one + extra, counted + 1)
+                stream.message(head + one + extra + two, counted + 1)
+
+                # The message ends inside or just before the second entry
+                cut = rng.randint(0, min(two_length - 1, room))
+                stream.message(head + one + two[:cut], counted + 2)
+        stream.repeat_dropped(4)
+        run.drain()
+        run.check_counters()
+        run.ahb_sync()
+
+    # Messages that end with a word of no bytes
+    stream.message(b"", 0, empty_last=True)
+    stream.message(b"", 2, empty_last=True)
+    stream.message(stream.entry(8) + stream.entry(8), 2, empty_last=True)
+    stream.message(stream.entry(8) + stream.entry(8), 3, empty_last=True)
+    stream.message(stream.entry(20) + stream.entry(12), 2, empty_last=True)
+    run.raw_words([[rng.getrandbits(128), 0, True, False]])
+    stream.message(stream.entry(10) + stream.entry(14), 2)
+    run.raw_words([[rng.getrandbits(128), 0, True, False], [rng.getrandbits(128), 0, False, False],
+                   [rng.getrandbits(128), 0, True, False]])
+    stream.message(stream.entry(16), 1, empty_last=True)
+    run.drain()
+    run.read_seq(1)
+    run.check_counters()
+    run.finish()
+    run.end()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Run 12: crossing with clk_core slower than hclk
+# ----------------------------------------------------------------------------
+
+def run_crossing():
+    """Run with +core_ns=5.0: hclk resets swept across core accesses."""
+    run = Run("crossing", 12)
+    start(run)
+    rng = run.rng
+    classes = 16
+    for klass in range(classes):
+        run.set_limits(klass, random_limits(rng, klass))
+    sessions = [1, 2, 3]
+    for session in sessions:
+        run.logon(session, 1)
+    run.ahb_sync()
+
+    # Back-to-back core accesses, each starting before the last one's
+    # acknowledge has dropped
+    for round_number in range(3):
+        run.ahb_read(REG_COUNT + 4 * round_number, pipe=True)
+        run.ahb_read(REG_LIMIT + 8 * round_number + 4, pipe=True)
+        run.ahb_read(REG_SEQ + 8 * (round_number + 1), pipe=True)
+        run.ahb_write(REG_LIMIT + 8 * 200, 0x00100000 + round_number, pipe=True)
+        run.ahb_write(REG_LIMIT + 8 * 200 + 4, 0x80000100 + round_number, pipe=True)
+        run.ahb_read(REG_LIMIT + 8 * 200, pipe=True)
+        run.ahb_write(REG_SEQ + 8 * 200, 0x1000 + round_number, pipe=True)
+        run.ahb_write(REG_SEQ + 8 * 200 + 4, round_number, pipe=True)
+        run.ahb_read(REG_SEQ + 8 * 200 + 4, pipe=True)
+        run.ahb_read(REG_STATUS, pipe=True)
+    run.ahb_sync()
+
+    # hclk reset at every phase of a core access, with traffic running. The
+    # swept rows are not used by the traffic.
+    kinds = ("limits write", "table write", "limits read", "table read")
+    steps = [(kind, offset) for kind in kinds for offset in range(0, 88000, 2200 if "write" in kind else 4400)]
+    for number, (kind, offset) in enumerate(steps):
+        base = REG_LIMIT + 8 * 255 if kind.startswith("limits") else REG_SEQ + 8 * 255
+        old = run.model.limits[255] if kind.startswith("limits") else run.model.table[255]
+        new = (0x8000_0000 | (number + 1) << 8 | number) << 32 | (0x0040_0000 + 3 * number + 1)
+        if kind.endswith("write"):
+            run.ahb_write(base, new & MASK32)
+            run.ahb_sync()
+        assert (old ^ new) & MASK32 and (old ^ new) >> 32
+        first = len(run.words)
+        random_traffic(run, sessions, classes, 2, 8, idle_rate=0.0)
+        run.send()
+        run.cmd(OP_WAIT_IN, first + 2)
+        if kind.endswith("write"):
+            run.ahb_write_raw(base + 4, new >> 32, EXPECT_OKAY_OR_CUT)
+        else:
+            run.ahb_read(base + 4 * (number % 2), expect=EXPECT_OKAY_OR_CUT)
+        run.cmd(OP_WAIT_AHB_DATA)
+        run.cmd(OP_WAIT_PS, offset)
+        run.hclk_reset(2 + number % 3)
+        if kind.endswith("write"):
+            # Completed or dropped, never half done
+            group = run.new_read_group()
+            run.ahb_read_either(base, old & MASK32, new & MASK32, group)
+            run.ahb_read_either(base + 4, old >> 32, new >> 32, group)
+
+        # Rewritten twice: a stale copy of the first write would show
+        first_value = new ^ 0x0000_1111_0000_2222
+        second_value = new ^ 0x0000_3333_0000_4444
+        if kind.startswith("limits"):
+            run.set_limits(255, first_value, racing=True)
+            run.set_limits(255, second_value, racing=True)
+            run.read_limits(255)
+        else:
+            run.logon(255, first_value, racing=True)
+            run.logon(255, second_value, racing=True)
+            run.read_seq(255)
+        run.ahb_sync()
+    run.drain()
+    run.ahb_read(REG_ID)
+    for session in sessions:
+        run.read_seq(session)
+    run.check_counters()
+    run.finish()
+    run.end()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "random": run_random,
@@ -1481,6 +1813,8 @@ RUNS = {
     "backpressure": run_backpressure,
     "review": run_review,
     "mixed": run_mixed,
+    "boundaries": run_boundaries,
+    "crossing": run_crossing,
 }
 
 

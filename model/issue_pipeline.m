@@ -7,6 +7,7 @@ const
   SERIES      : 3;
   TRACKED     : 0;
 
+  -- cycles after issue
   READ_AGE    : 1;
   RESULT_AGE  : 4;
   WINDOW      : 5;
@@ -19,14 +20,13 @@ type
   Age    : 1..WRITE_AGE;
   Offset : 0..WINDOW;
 
-  -- WATCHED is one quote picked by the checker and followed through the
-  -- bank, CORRUPT a record with a double error
+  -- WATCHED marks one new quote that is followed through the bank and the
+  -- window. CORRUPT is a stored record with a double error.
   Value : enum { NO_QUOTE, QUOTE, WATCHED, CORRUPT };
 
   ItemKind : enum { ITEM_NONE, ITEM_DESCRIPTOR, ITEM_ENTRY };
 
-  -- Q3 outcome for the tracked series: a delta entry, an opening entry on
-  -- no quote, or a new quote that becomes the watched one
+  -- Q3 outcome of a tracked entry
   Outcome : enum { OUT_DELTA, OUT_OPENING, OUT_WATCHED };
 
   Item : record
@@ -34,35 +34,28 @@ type
     series : Series;
   end;
 
-  -- reads: kept up to the read
-  -- source: issue cycles from the forwarding source to this entry, kept
-  -- until the source has its result
-  -- value: the base up to Q3 and the result after it, tracked series only
   Flight : record
     valid      : boolean;
     series     : Series;
-    reads      : boolean;
-    source     : Offset;
+    reads      : boolean;   -- until the read
+    source     : Offset;    -- cycles back to the source, 0 once known
     sourceSlot : Slot;
-    value      : Value;
+    value      : Value;     -- base, then result, tracked series only
   end;
 
--- Quote values are followed for the TRACKED series only. Issue and the
--- bank ports treat every series alike, so its checks stand for all.
+-- Quote values are followed for the tracked series only. Issue and the bank
+-- ports treat every series alike, so its checks stand for all of them.
 var
-  -- TRACKED's row in bank BankOf(TRACKED)
+  -- stored record of the tracked series
   stored    : Value;
 
-  -- S2 holds up to two items in order, next[0] the older
+  -- S2, next[0] older
   next      : array [Slot] of Item;
 
-  -- pipe[a]: entries issued a cycles before the current one, which read
-  -- their bank at the end of age 1, compute in Q3 at age 4 and write at
-  -- the end of age 6
+  -- issued entries by age
   pipe      : array [Age] of array [Slot] of Flight;
 
-  -- model only: TRACKED's quote after every entry issued so far, and the
-  -- cycles that slot 0 has waited
+  -- reference, model only
   reference : Value;
   waited    : 0..WINDOW;
 
@@ -75,7 +68,7 @@ begin
   return series % BANKS;
 end;
 
--- youngest entry of the series in the five previous cycles, 0 for none
+-- youngest entry of the series in the window, 0 for none
 function SourceAge(series : Series) : Offset;
 begin
   for a : 1..WINDOW do
@@ -95,8 +88,8 @@ begin
   return 1;
 end;
 
--- rule 2: a slot that reads meets the writes of the entries issued five
--- cycles earlier
+-- Rule 2. An entry that reads would meet, at the edge of its read, the
+-- write of an entry issued five cycles earlier.
 function WriteBlocks(series : Series; source : Offset) : boolean;
 begin
   return source = 0
@@ -142,7 +135,7 @@ begin
          endexists;
 end;
 
--- a watched quote and a lost quote are never followed at the same time
+-- A watched quote and a lost quote are never followed at the same time.
 function Allowed(outcome : Outcome) : boolean;
 begin
   switch outcome
@@ -172,8 +165,6 @@ end;
 -- One clk_core cycle
 -- ===========================================================================
 
--- kind0, series0, kind1, series1: the word that reaches S2 in this cycle
--- outcome: for the tracked series' entry in Q3
 procedure Cycle(kind0 : ItemKind; series0 : Series;
                 kind1 : ItemKind; series1 : Series; outcome : Outcome);
 var
@@ -182,8 +173,8 @@ var
   issued  : array [Slot] of Flight;
   base    : Value;
   result  : Value;
-  x       : Series;
-  a       : Offset;
+  series  : Series;
+  offset  : Offset;
   reads   : 0..2;
   writes  : 0..2;
 begin
@@ -212,6 +203,7 @@ begin
       source[s] := SourceAge(next[s].series);
     end;
   end;
+
   switch next[0].kind
   case ITEM_NONE:
     issue[0] := false;
@@ -227,12 +219,14 @@ begin
               & BankOf(next[1].series) != BankOf(next[0].series)
               & !WriteBlocks(next[1].series, source[1]);
 
+  -- slot 0 wait
   if next[0].kind != ITEM_NONE & !issue[0] then
     assert waited < WINDOW "slot 0 waits more than five cycles";
     waited := waited + 1;
   else
     waited := 0;
   end;
+
   cover "slot 0 waits five cycles" waited = WINDOW;
   cover "two entries issue together" issue[1];
   cover "slot 1 waits for its bank"
@@ -242,12 +236,12 @@ begin
     issue[0] & next[1].kind = ITEM_ENTRY & next[0].kind = ITEM_ENTRY
     & BankOf(next[1].series) != BankOf(next[0].series) & !issue[1];
 
-  -- Q3: base select, status and result, slot 0 first
+  -- Q3 result, slot 0 first
   for s : Slot do
     if pipe[RESULT_AGE][s].valid then
       assert pipe[RESULT_AGE][s].source = 0 "base not known in Q3";
-      x := pipe[RESULT_AGE][s].series;
-      if x = TRACKED then
+      series := pipe[RESULT_AGE][s].series;
+      if series = TRACKED then
         base := pipe[RESULT_AGE][s].value;
         if base = CORRUPT then
           -- status 7
@@ -271,17 +265,17 @@ begin
         reference := result;
       end;
 
-      -- younger entries that forward from this one
+      -- forward to younger entries
       for younger : 1..RESULT_AGE - 1 do
-        for s2 : Slot do
-          if pipe[younger][s2].valid
-             & pipe[younger][s2].source = RESULT_AGE - younger then
-            if pipe[younger][s2].sourceSlot = s then
-              if x = TRACKED then
-                pipe[younger][s2].value := result;
+        for t : Slot do
+          if pipe[younger][t].valid
+             & pipe[younger][t].source = RESULT_AGE - younger then
+            if pipe[younger][t].sourceSlot = s then
+              if series = TRACKED then
+                pipe[younger][t].value := result;
               end;
-              pipe[younger][s2].source := 0;
-              undefine pipe[younger][s2].sourceSlot;
+              pipe[younger][t].source := 0;
+              undefine pipe[younger][t].sourceSlot;
             end;
           end;
         end;
@@ -289,31 +283,31 @@ begin
     end;
   end;
 
-  -- new entries; the base now if the source already has its result
+  -- New entries. A source that already has its result gives the base now.
   for s : Slot do
     undefine issued[s];
     issued[s].valid := false;
     if issue[s] & next[s].kind = ITEM_ENTRY then
-      x := next[s].series;
-      a := source[s];
+      series := next[s].series;
+      offset := source[s];
       issued[s].valid := true;
-      issued[s].series := x;
-      issued[s].reads := a = 0;
+      issued[s].series := series;
+      issued[s].reads := offset = 0;
       issued[s].source := 0;
-      if a >= RESULT_AGE then
-        cover "forward from five cycles earlier" a = WINDOW;
-        if x = TRACKED then
-          issued[s].value := pipe[a][SourceSlot(x, a)].value;
+      if offset >= RESULT_AGE then
+        cover "forward from five cycles earlier" offset = WINDOW;
+        if series = TRACKED then
+          issued[s].value := pipe[offset][SourceSlot(series, offset)].value;
         end;
-      elsif a != 0 then
-        cover "forward from the previous cycle" a = 1;
-        issued[s].source := a;
-        issued[s].sourceSlot := SourceSlot(x, a);
+      elsif offset != 0 then
+        cover "forward from the previous cycle" offset = 1;
+        issued[s].source := offset;
+        issued[s].sourceSlot := SourceSlot(series, offset);
       end;
     end;
   end;
 
-  -- bank ports at the edge: one access per single-port bank
+  -- bank port check
   for bank : Bank do
     reads := 0;
     writes := 0;
@@ -335,6 +329,7 @@ begin
       "two accesses to one single-port bank at one edge";
   end;
 
+  -- bank read and write
   for s : Slot do
     if pipe[READ_AGE][s].valid then
       if pipe[READ_AGE][s].reads & pipe[READ_AGE][s].series = TRACKED then
@@ -349,13 +344,13 @@ begin
     end;
   end;
 
-  -- nothing after issue stalls
+  -- advance, no stall after issue
   for age := WRITE_AGE to 2 by -1 do
     pipe[age] := pipe[age - 1];
   end;
   pipe[1] := issued;
 
-  -- in-order issue
+  -- issued items leave S2
   if issue[1] then
     undefine next;
     next[0].kind := ITEM_NONE;
@@ -368,7 +363,7 @@ begin
 end;
 
 -- ===========================================================================
--- Rules: one clk_core cycle each, with the word that reaches S2
+-- Input rules
 -- ===========================================================================
 
 ruleset outcome : Outcome do
@@ -379,7 +374,7 @@ ruleset outcome : Outcome do
     Cycle(ITEM_NONE, 0, ITEM_NONE, 0, outcome);
   end;
 
-  rule "cycle with a header"
+  rule "cycle with a descriptor"
     Free() >= 1 & Allowed(outcome)
   ==>
   begin
@@ -387,25 +382,24 @@ ruleset outcome : Outcome do
   end;
 end;
 
-ruleset x : Series; outcome : Outcome do
+ruleset first : Series; outcome : Outcome do
   rule "cycle with a word of one entry"
     Free() >= 1 & Allowed(outcome)
   ==>
   begin
-    Cycle(ITEM_ENTRY, x, ITEM_NONE, 0, outcome);
+    Cycle(ITEM_ENTRY, first, ITEM_NONE, 0, outcome);
   end;
 end;
 
-ruleset x : Series; y : Series; outcome : Outcome do
+ruleset first : Series; second : Series; outcome : Outcome do
   rule "cycle with a word of two entries"
     Free() = 2 & Allowed(outcome)
   ==>
   begin
-    Cycle(ITEM_ENTRY, x, ITEM_ENTRY, y, outcome);
+    Cycle(ITEM_ENTRY, first, ITEM_ENTRY, second, outcome);
   end;
 end;
 
--- a double error appears in the stored record of the tracked series
 rule "double error in the stored record"
   !InFlight(1) & NoWatched() & NoQuoteLost()
 ==>
@@ -414,7 +408,7 @@ begin
 end;
 
 -- ===========================================================================
--- Start state: every series quoted
+-- Start state
 -- ===========================================================================
 
 startstate "every series quoted"
@@ -436,6 +430,7 @@ end;
 -- Properties
 -- ===========================================================================
 
--- results computed but not yet written are in Q4 and Q5
+-- A result computed in Q3 reaches the bank only at the end of Q5, so the
+-- bank may lag while the series has an entry in Q4 or Q5.
 invariant "bank holds the last result of the series"
   InFlight(RESULT_AGE + 1) | stored = reference | stored = CORRUPT;

@@ -1,5 +1,5 @@
 # ============================================================================
-# model.mk    Murphi model runs: make model
+# model.mk    Murphi model checks with rumur
 # ============================================================================
 
 MODEL_DIR     := build/model
@@ -13,13 +13,13 @@ MODEL_LOGS    := $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_DIR)/%.c) \
             $(MODEL_NAMES:%=$(MODEL_DIR)/%.verifier)
 
-# Every model runs, and the target fails afterwards if any of them found an
-# error or ran past the time limit.
+# summary, fails on any log without "No error found"
 model: $(MODEL_LOGS)
 	@status=0; \
 	for name in $(MODEL_NAMES); do \
 	  log=$(MODEL_DIR)/$$name.log; \
-	  printf '%-16s %s\n' $$name "$$(grep -h 'rules fired in' $$log | tr -d '\t')"; \
+	  printf '%-16s %s\n' $$name \
+	    "$$(grep -h 'rules fired in' $$log | tr -d '\t')"; \
 	  if ! grep -q 'No error found' $$log; then \
 	    sed -n '/error trace for the error/{n;n;p;}' $$log; \
 	    echo "$$name: FAILED, see $$log"; \
@@ -37,5 +37,7 @@ $(MODEL_DIR)/%.c: model/%.m | $(MODEL_DIR)
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 	gcc -O2 -mcx16 -o $@ $< -lpthread
 
+# A failing or timed-out run still writes its log, so every model runs. The
+# model target reports the failure.
 $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
 	timeout $(MODEL_TIMEOUT) ./$< > $@ 2>&1 || true

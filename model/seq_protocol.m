@@ -5,49 +5,46 @@
 const
   MAIN         : 0;
   OTHER        : 1;
-  SEQ_LAST     : 3;
+  MAIN_LAST    : 3;
   OTHER_LAST   : 2;
   QUEUE_DEPTH  : 4;
 
-  -- A logon write waits in S2 until no request of its session is queued
-  -- (specification section 5.1). False shows the earlier error.
+  -- A logon write waits in S2 until no request of its session is queued.
+  -- Set it false to let a request of an earlier logon reach the session layer.
   LOGON_WAITS_FOR_QUEUE : true;
 
 type
   Session    : MAIN..OTHER;
-  Number     : 0..SEQ_LAST + 1;
-  SentNumber : 1..SEQ_LAST;
-  Count      : 0..SEQ_LAST;
+  Number     : 0..MAIN_LAST + 1;
+  SentNumber : 1..MAIN_LAST;
+  Count      : 0..MAIN_LAST;
   QueueIndex : 0..QUEUE_DEPTH - 1;
   QueueCount : 0..QUEUE_DEPTH;
 
   OpKind : enum { OP_NONE, OP_HEADER, OP_WRITE, OP_READ };
 
-  -- number: header sequence number or AHB write value
-  -- base: expected number selected on the way into S2
   Op : record
     kind    : OpKind;
     session : Session;
-    number  : Number;
-    base    : Number;
+    number  : Number;       -- sequence number or write value
+    base    : Number;       -- expected number selected into S2
   end;
 
-  -- logon: parity of the session's logons when queued, model only
   Request : record
     session : Session;
     first   : SentNumber;
     last    : SentNumber;
-    logon   : boolean;
+    logon   : boolean;      -- logon parity when queued, model only
   end;
 
   SenderMode : enum { SENDER_OFF, SENDER_LOGON, SENDER_ON };
 
   Sender : record
-    mode        : SenderMode;
-    next        : 1..SEQ_LAST + 1;
-    resending   : boolean;
-    resendFrom  : SentNumber;
-    resendTo    : SentNumber;
+    mode       : SenderMode;
+    next       : 1..MAIN_LAST + 1;
+    resending  : boolean;
+    resendFrom : SentNumber;
+    resendTo   : SentNumber;
   end;
 
   AgentState : enum { AGENT_IDLE, AGENT_PENDING, AGENT_BUSY };
@@ -58,25 +55,25 @@ type
   end;
 
 var
-  -- sequence table and its write buffer
+  -- sequence table and write buffer
   table          : array [Session] of Number;
   bufferValid    : boolean;
   bufferSession  : Session;
   bufferValue    : Number;
 
-  -- S1 and S2
+  -- stages
   s1             : Op;
   s2             : Op;
 
-  -- resend queue, entry 0 on rs_*
+  -- resend queue, head on rs_*
   queue          : array [QueueIndex] of Request;
   queueCount     : QueueCount;
 
-  -- senders and the AHB master
+  -- environment
   sender         : array [Session] of Sender;
   agent          : Agent;
 
-  -- reference state, model only
+  -- reference, model only
   isOpen         : array [Session] of boolean;
   delivered      : array [Session] of Count;
   highest        : array [Session] of Count;
@@ -105,7 +102,7 @@ end;
 function Last(s : Session) : SentNumber;
 begin
   if s = MAIN then
-    return SEQ_LAST;
+    return MAIN_LAST;
   end;
   return OTHER_LAST;
 end;
@@ -151,8 +148,8 @@ begin
          & QueueHasSession(s2.session);
 end;
 
--- A gap waits in S2 while the queue is full; the pop of the same cycle
--- does not make room for it.
+-- A gap waits in S2 while the queue is full, even in a cycle that pops a
+-- request. The pop makes room only from the next cycle.
 function S2Waits() : boolean;
 begin
   return (IsGap(s2) & queueCount = QUEUE_DEPTH) | LogonWaits();
@@ -173,9 +170,9 @@ begin
   return s2.base + 1;
 end;
 
--- An op leaves S1 only into a free S2. It is held for one cycle when the
--- update from S2 finds the buffer full with another session, so that the
--- port is free and the buffer drains at the edge that loads the update.
+-- An op is held in S1 for one cycle when the update from S2 finds the
+-- buffer full with another session. The port is then free, and the buffer
+-- drains at the edge that loads the update.
 function S1Moves() : boolean;
 begin
   if s1.kind = OP_NONE | S2Waits() then
@@ -229,7 +226,7 @@ begin
 end;
 
 -- ===========================================================================
--- Session layer: request taken from rs_*
+-- Session layer
 -- ===========================================================================
 
 procedure DeliverRequest(r : Request);
@@ -258,7 +255,7 @@ begin
     end;
 
   case SENDER_LOGON:
-    -- request of the previous logon, discarded by the session layer
+    -- dropped during logon
 
   case SENDER_OFF:
     error "resend request for a session never logged on";
@@ -269,7 +266,7 @@ begin
 end;
 
 -- ===========================================================================
--- S2: disposition, resend request, AHB completion
+-- S2 disposition
 -- ===========================================================================
 
 procedure CommitS2();
@@ -278,6 +275,7 @@ begin
   if s2.kind != OP_NONE then
     s := s2.session;
   end;
+
   switch s2.kind
   case OP_NONE:
 
@@ -346,41 +344,42 @@ end;
 -- One clk_core cycle
 -- ===========================================================================
 
--- input: header word offered by a sender, or none. The pending AHB access
--- enters S1 in a cycle that loads S1 with no header.
+-- A pending AHB access enters S1 only in a cycle that loads no header.
 procedure Cycle(input : Op; rsReady : boolean);
 var
-  loadS1     : boolean;
-  s2Moves    : boolean;
-  s1Moves    : boolean;
-  update     : boolean;
-  updSession : Session;
-  updValue   : Number;
-  next1      : Op;
-  popped     : Request;
+  loadS1        : boolean;
+  s2Moves       : boolean;
+  s1Moves       : boolean;
+  update        : boolean;
+  updateSession : Session;
+  updateValue   : Number;
+  nextS2        : Op;
+  popped        : Request;
 begin
   assert input.kind = OP_NONE | InputTaken() "header offered while S1 holds";
+
+  -- moves of this cycle
   loadS1 := InputTaken();
   s2Moves := !S2Waits();
   s1Moves := S1Moves();
   update := S2Update();
-  undefine updSession;
-  undefine updValue;
+  undefine updateSession;
+  undefine updateValue;
   if update then
-    updSession := s2.session;
-    updValue := S2UpdateValue();
+    updateSession := s2.session;
+    updateValue := S2UpdateValue();
   end;
 
-  -- S1 read, through the update one cycle ahead and the buffer
-  next1 := s1;
+  -- table read with bypass
+  nextS2 := s1;
   if s1Moves & (s1.kind = OP_HEADER | s1.kind = OP_READ) then
-    if update & updSession = s1.session then
+    if update & updateSession = s1.session then
       cover "read through the update one cycle ahead" true;
-      next1.base := updValue;
+      nextS2.base := updateValue;
     elsif bufferValid & bufferSession = s1.session then
-      next1.base := bufferValue;
+      nextS2.base := bufferValue;
     else
-      next1.base := table[s1.session];
+      nextS2.base := table[s1.session];
     end;
   end;
   cover "input held for the write buffer"
@@ -399,11 +398,12 @@ begin
     queueCount := queueCount - 1;
   end;
 
+  -- S2 commit
   if s2Moves then
     CommitS2();
   end;
 
-  -- table port: the buffer drains in a cycle in which no op leaves S1
+  -- buffer drain and load
   if bufferValid & !s1Moves then
     table[bufferSession] := bufferValue;
     bufferValid := false;
@@ -411,12 +411,12 @@ begin
     undefine bufferValue;
   end;
   if update then
-    LoadBuffer(updSession, updValue);
+    LoadBuffer(updateSession, updateValue);
   end;
 
   -- stage registers
   if s1Moves then
-    s2 := next1;
+    s2 := nextS2;
   elsif s2Moves then
     s2 := Idle();
   end;
@@ -431,13 +431,14 @@ begin
     end;
   end;
 
+  -- request to the session layer
   if !isundefined(popped.session) then
     DeliverRequest(popped);
   end;
 end;
 
 -- ===========================================================================
--- Rules: clk_core cycles, with the word each sender offers
+-- Sender rules
 -- ===========================================================================
 
 ruleset rsReady : boolean do
@@ -461,8 +462,8 @@ ruleset s : Session; rsReady : boolean do
     Cycle(Header(s, n), rsReady);
   end;
 
-  -- the last number of a logon is never lost, so that every loss is
-  -- followed by a message that the tracker sees
+  -- The last number of a logon is never lost, so that every loss is
+  -- followed by a message the tracker sees.
   rule "cycle in which a new message is lost"
     sender[s].mode = SENDER_ON & sender[s].next < Last(s)
   ==>
@@ -491,7 +492,7 @@ ruleset s : Session; rsReady : boolean do
   end;
 end;
 
--- replay of a message that was delivered
+-- main session duplicates
 ruleset n : SentNumber; rsReady : boolean do
   rule "cycle with a duplicate"
     sender[MAIN].mode = SENDER_ON & n <= delivered[MAIN] & InputTaken()
@@ -502,11 +503,10 @@ ruleset n : SentNumber; rsReady : boolean do
 end;
 
 -- ===========================================================================
--- Rules: software on hclk
+-- Software rules
 -- ===========================================================================
 
--- software opens, closes and reads the main session; the other session
--- stays open from the start
+-- main session only
 rule "software logs on"
   agent.state = AGENT_IDLE
 ==>
@@ -588,8 +588,6 @@ invariant "queued requests lie within the received numbers"
            -> queue[i].last <= highest[queue[i].session]))
   endforall;
 
--- from every state the tracker can fill every gap below the highest number
--- it has seen and return to rest
 liveness "every gap is filled and the tracker comes to rest"
   Quiet() & forall s : Session do !isOpen[s] | highest[s] <= delivered[s]
             endforall;

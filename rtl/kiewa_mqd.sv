@@ -54,18 +54,21 @@ module kiewa_mqd
 
   logic core_reset;
   logic hclk_reset;
+  logic hclk_reset_clear;
   logic unused_scan;
 
   mqd_reset_sync u_core_reset_sync (
     .clk     (clk_core),
     .reset_n (rst_core_n),
-    .reset   (core_reset)
+    .reset   (core_reset),
+    .clear   ()
   );
 
   mqd_reset_sync u_hclk_reset_sync (
     .clk     (hclk),
     .reset_n (hresetn),
-    .reset   (hclk_reset)
+    .reset   (hclk_reset),
+    .clear   (hclk_reset_clear)
   );
 
   // Chains are stitched after placement
@@ -366,6 +369,7 @@ module kiewa_mqd
     .ahb_hwdata       (ahb_hwdata),
     .ahb_hready       (ahb_hready),
     .ahb_hreadyout    (ahb_hreadyout),
+    .reset_clear      (hclk_reset_clear),
     .ahb_hresp        (ahb_hresp),
     .ahb_hrdata       (ahb_hrdata),
     .start            (access_start),

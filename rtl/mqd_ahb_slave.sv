@@ -17,6 +17,7 @@ module mqd_ahb_slave #(
   input  logic [31:0] ahb_hwdata,
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
+  input  logic        reset_clear,
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,
 
@@ -109,6 +110,7 @@ module mqd_ahb_slave #(
   // ==========================================================================
 
   phase_t      phase;
+  logic        ready_out;
   logic [1:0]  target;
   logic        write;
   logic [7:0]  index;
@@ -119,20 +121,25 @@ module mqd_ahb_slave #(
   logic        request_clk;
 
   assign accepting     = (phase == PHASE_IDLE) | (phase == PHASE_ERROR_SECOND);
+
+  // A short hresetn pulse reaches the synchronized reset only after it has
+  // ended, so HREADYOUT falls with the pulse itself. Otherwise a transfer
+  // started just after the pulse would be cut by the late reset.
+  assign ahb_hreadyout = ready_out & reset_clear;
   assign address_phase = accepting & ahb_hsel & ahb_hready & ahb_htrans[1];
 
   always_ff @(posedge hclk) begin
     if (reset) begin
       phase         <= PHASE_IDLE;
       staging       <= 2'd0;
-      ahb_hreadyout <= 1'b0;
+      ready_out     <= 1'b0;
       ahb_hresp     <= 1'b0;
     end else begin
       staging <= 2'd0;
       case (phase)
         PHASE_ERROR_FIRST: begin
           phase         <= PHASE_ERROR_SECOND;
-          ahb_hreadyout <= 1'b1;
+          ready_out     <= 1'b1;
         end
         PHASE_DATA: begin
           phase <= PHASE_SETTLE;
@@ -148,22 +155,22 @@ module mqd_ahb_slave #(
         PHASE_WAIT: begin
           if (done) begin
             phase         <= done_error ? PHASE_ERROR_FIRST : PHASE_IDLE;
-            ahb_hreadyout <= ~done_error;
+            ready_out     <= ~done_error;
             ahb_hresp     <= done_error;
           end
         end
         default: begin
           phase         <= PHASE_IDLE;
-          ahb_hreadyout <= awake;
+          ready_out     <= awake;
           ahb_hresp     <= 1'b0;
           if (address_phase) begin
             if (fails) begin
               phase         <= PHASE_ERROR_FIRST;
-              ahb_hreadyout <= 1'b0;
+              ready_out     <= 1'b0;
               ahb_hresp     <= 1'b1;
             end else if (crosses) begin
               phase         <= ahb_hwrite ? PHASE_DATA : PHASE_START;
-              ahb_hreadyout <= 1'b0;
+              ready_out     <= 1'b0;
             end else if (stages) begin
               staging <= is_limit ? 2'b01 : 2'b10;
             end

@@ -5,7 +5,8 @@
 module mqd_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic clear
 );
 
   logic [1:0] meta_n;
@@ -28,5 +29,9 @@ module mqd_reset_sync (
   end
 
   assign reset = retime[1];
+
+  // Low from the asynchronous assertion until the retimed reset has been
+  // released, to hold off a port while its logic is about to be reset
+  assign clear = meta_n[1] & ~retime[0] & ~retime[1];
 
 endmodule

@@ -54,10 +54,11 @@ module kiewa_mqd_tb;
   localparam int READY_PERIODIC      = 3;
   localparam int READY_LOW_THEN_HIGH = 4;
 
-  localparam int EXPECT_OKAY    = 0;
-  localparam int EXPECT_ERROR   = 1;
-  localparam int EXPECT_EITHER  = 2;
-  localparam int EXPECT_ABORTED = 3;
+  localparam int EXPECT_OKAY        = 0;
+  localparam int EXPECT_ERROR       = 1;
+  localparam int EXPECT_EITHER      = 2;
+  localparam int EXPECT_ABORTED     = 3;
+  localparam int EXPECT_OKAY_OR_CUT = 4;
 
   localparam int COMPARE_EXACT  = 0;
   localparam int COMPARE_RANGE  = 1;
@@ -66,8 +67,11 @@ module kiewa_mqd_tb;
 
   localparam logic [31:0] CONTINUE = 32'hFFFF_FFFF;
 
-  // Cycles from an asynchronous reset assertion to quiet outputs, and the sweep
+  // Cycles from an asynchronous reset assertion to quiet outputs, and the sweep.
+  // A core reset is held for at least SHORT_RESET edges, so that the words it
+  // cuts have left the output ports by the time it is released.
   localparam int RESET_EDGES  = 4;
+  localparam int SHORT_RESET  = 3;
   localparam int SWEEP_CYCLES = 256;
   localparam int READY_LIMIT  = 300;
   localparam int AHB_SETTLE   = 16;
@@ -276,6 +280,7 @@ module kiewa_mqd_tb;
   logic [31:0] ahb_last_rdata = '0;
   bit          ahb_error_first = 1'b0;
   int          hresetn_high = 0;
+  int          ahb_cut = 0;
   int          other_waits = 0;
 
   // ==========================================================================
@@ -315,8 +320,9 @@ module kiewa_mqd_tb;
   // Clock generators
   // ==========================================================================
 
+  // A run may set its own clock ratio with +core_ns and +hclk_ns
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
+    if (!$value$plusargs("core_ns=%f", core_period) && !$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 1.2412;
     end
     forever begin
@@ -325,6 +331,7 @@ module kiewa_mqd_tb;
   end
 
   initial begin
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     #(0.37);
     forever begin
       #(hclk_period / 2.0) hclk = ~hclk;
@@ -671,7 +678,7 @@ module kiewa_mqd_tb;
     case (ahb_q_expect[op])
       EXPECT_ABORTED:
         fail($sformatf("AHB access to 0x%04h completed, expected the reset to cut it", ahb_q_address[op]));
-      EXPECT_OKAY:
+      EXPECT_OKAY, EXPECT_OKAY_OR_CUT:
         if (response) fail($sformatf("AHB %s 0x%04h size %0d: ERROR, expected OKAY",
                                      ahb_q_write[op] ? "write" : "read", ahb_q_address[op], ahb_q_size[op]));
       EXPECT_ERROR:
@@ -711,9 +718,11 @@ module kiewa_mqd_tb;
   endtask
 
   task automatic ahb_abort(input int op);
-    if (op >= 0 && !ahb_q_poll[op] && ahb_q_expect[op] != EXPECT_ABORTED) begin
+    if (op >= 0 && !ahb_q_poll[op] && ahb_q_expect[op] != EXPECT_ABORTED &&
+        ahb_q_expect[op] != EXPECT_OKAY_OR_CUT) begin
       fail($sformatf("AHB access to 0x%04h cut by hresetn, the run expected it to complete", ahb_q_address[op]));
     end
+    if (op >= 0 && !ahb_q_poll[op]) ahb_cut++;
     if (op >= 0) ahb_done++;
   endtask
 
@@ -825,7 +834,7 @@ module kiewa_mqd_tb;
     ahb_q_data[op]    = command[95:64];
     ahb_q_first[op]   = command[95:64];
     ahb_q_second[op]  = command[63:32];
-    ahb_q_expect[op]  = write ? int'(command[33:32]) : int'(command[1:0]);
+    ahb_q_expect[op]  = write ? int'(command[34:32]) : command[4] ? EXPECT_OKAY_OR_CUT : int'(command[1:0]);
     ahb_q_compare[op] = write ? COMPARE_EXACT : int'(command[3:2]);
     ahb_q_group[op]   = int'(command[15:8]);
     ahb_tail++;
@@ -847,7 +856,7 @@ module kiewa_mqd_tb;
     end
     repeat (hold) @(posedge clk_core);
     #(core_period * 0.5);
-    if (cycle < reset_assert_cycle + RESET_EDGES + 1) begin
+    if (cycle < reset_assert_cycle + SHORT_RESET) begin
       fail("core reset held too briefly for the bench");
     end
     rst_core_n = 1'b1;
@@ -1003,6 +1012,7 @@ module kiewa_mqd_tb;
           repeat (int'(a)) @(posedge clk_core);
         end
         OP_END: begin
+          if (ahb_cut > 0) $display("NOTE %0d AHB accesses cut by hresetn", ahb_cut);
           $display("NOTE %s: every check passed", test);
           $display("BENCH PASS");
           passed = 1'b1;

@@ -176,6 +176,25 @@ class MalformedTests(unittest.TestCase):
         self.assertEqual(disposition(items[0]), (DISP_MALFORMED, 1))
         self.assertEqual(self.model.table[1], 1)
 
+    def test_word_of_no_bytes_ends_a_message(self):
+        good = entry(0, 1, 2, True)
+        counts = []
+        for count in (2, 3, 0):
+            words = pack_message(1, self.model.table[1], [good, good] if count else [], count=count)
+            words[-1][2] = False
+            words.append([0x51, 0x0000, True, False])
+            before = self.model.counters[CNT_MSG_MALFORMED]
+            feed(self.model, words)
+            counts.append(self.model.counters[CNT_MSG_MALFORMED] - before)
+        self.assertEqual(counts, [0, 1, 0])
+
+    def test_bytes_past_keep_are_ignored(self):
+        words = pack_message(1, 1, [entry(0, 1, 2, True)])
+        words[-1][0] |= 0x03 << 64
+        items, _ = feed(self.model, words)
+        self.assertEqual(len(items), 2)
+        self.assertEqual(self.model.counters[CNT_MSG_MALFORMED], 0)
+
     def test_new_header_cuts_message(self):
         # The third entry ends 12 bytes into the second word, so 4 bytes of
         # a fourth entry are pending when the next header arrives.
@@ -241,6 +260,25 @@ def corrupt(path):
         handle.write("\n".join(lines) + "\n")
 
 
+class GeneratorTests(unittest.TestCase):
+    def test_boundary_words(self):
+        run = gen_cases.Run("probe", 1)
+        stream = gen_cases.Boundaries(run, 1)
+        body = stream.entry(10) + stream.entry(20)
+        words = stream.words(body, 2, 5)
+        self.assertEqual(len(words), 3)
+        self.assertEqual(words[-1][1], 0x3FFF)
+        self.assertTrue(words[-1][2] and not words[1][2])
+        words = stream.words(body[:16], 2, 5, empty_last=True)
+        self.assertEqual(words[-1][1:], [0, True, False])
+        self.assertEqual(words[-2][2], False)
+        self.assertEqual(len(stream.words(b"", 0, 5)), 1)
+
+    def test_cut_reads_use_their_own_bit(self):
+        self.assertEqual(gen_cases.read_expect(gen_cases.EXPECT_OKAY_OR_CUT), 0x10)
+        self.assertEqual(gen_cases.read_expect(gen_cases.EXPECT_ERROR), gen_cases.EXPECT_ERROR)
+
+
 class CaseFileTests(unittest.TestCase):
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as directory:
@@ -255,7 +293,7 @@ def bench_binary():
     """Builds the testbench against the RTL named in design.json."""
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
-    build = os.path.join(ROOT, "build", "tb", "unit")
+    build = os.path.join(ROOT, "build", "tb2", "unit")
     files = [os.path.join(ROOT, name) for name in design["files"]]
     files += [os.path.join(ROOT, "tests", "models", "ICGx1_ASAP7_75t_L.sv")]
     files += [os.path.join(ROOT, "rtl", "models", name) for name in sorted(os.listdir(os.path.join(ROOT, "rtl", "models")))]

@@ -19,18 +19,21 @@ module mqd_ahb_cdc_tb;
   always #0.6206 clk = ~clk;
 
   logic hclk_reset;
+  logic hclk_reset_clear;
   logic core_reset;
 
   mqd_reset_sync u_hclk_reset (
     .clk     (hclk),
     .reset_n (hresetn),
-    .reset   (hclk_reset)
+    .reset   (hclk_reset),
+    .clear   (hclk_reset_clear)
   );
 
   mqd_reset_sync u_core_reset (
     .clk     (clk),
     .reset_n (rst_core_n),
-    .reset   (core_reset)
+    .reset   (core_reset),
+    .clear   ()
   );
 
   logic        ahb_hsel;
@@ -85,6 +88,7 @@ module mqd_ahb_cdc_tb;
     .ahb_hwdata       (ahb_hwdata),
     .ahb_hready       (ahb_hreadyout),
     .ahb_hreadyout    (ahb_hreadyout),
+    .reset_clear      (hclk_reset_clear),
     .ahb_hresp        (ahb_hresp),
     .ahb_hrdata       (ahb_hrdata),
     .start            (start),
