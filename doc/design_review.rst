@@ -10,7 +10,7 @@ reviewer working concrete cases through it. Every finding below was shown
 with a failing case and was fixed in the plan or in the Kiewa-MQD
 specification. A second review of the plan, also by reading only, gave
 findings DR-13 to DR-18. The last column names the test or run that covers
-each finding and its state in the current tree.
+each finding. Section 3 gives the state of each in the current tree.
 
 2 Findings
 ==========
@@ -21,7 +21,7 @@ serious.
 ======  ==========================================  ==========================================  ===============================================
 ID      Failing case                                Fix                                         Covered by
 ======  ==========================================  ==========================================  ===============================================
-DR-01   Word [8, 8], or words [8,1] [16,2] [8,16]:  The slots of one cycle never share a bank.  Bench run ``test=conflicts``, followed by reads
+DR-01   Word [8, 8], or words [8,1] [16,2] [8,16]:  The slots of one cycle never share a bank.  Bench run ``test=review``, followed by reads
         both slots forward, skip the read and       A same-series pair issues in consecutive    of each series; issue pipeline model
         write bank 0 at one edge, losing an update  cycles and the second forwards
 DR-02   Ascending series with a read-to-write       Write one cycle later (distance five,       Bench run ``test=workload`` (rate figure)
@@ -32,12 +32,12 @@ DR-03   After ``out_tready`` is low for two         A write always gets its bank
 DR-04   Header-only messages of sessions 1, 2, 3    Reads and AHB accesses pass through the     Bench run ``test=sequence``; message protocol
         starve the buffered write; a logon write    write buffer; a logon write replaces the    model
         is overwritten by an older header update    buffered value
-DR-05   An AHB limit write meets an S1 read; an     The write takes a cycle in which S1 reads   Bench run ``test=ahb_traffic``
+DR-05   An AHB limit write meets an S1 read; an     The write takes a cycle in which S1 reads   Bench run ``test=ahb``
         entry waiting in S2 sees the next row       nothing; S2 keeps its limits data
-DR-06   ``hresetn`` one cycle after a request:      Either reset clears both ends; each end     Bench run ``test=resets``
+DR-06   ``hresetn`` one cycle after a request:      Either reset clears both ends; each end     Bench runs ``test=hclk_reset``, ``test=crossing``
         the core writes twice, then returns stale   leaves reset after the other has seen it;
         data                                        a pending access ends with ERROR
-DR-07   Core reset in mid-message: ``in_tready``    ``in_tready`` falls with the reset; the     Bench run ``test=resets``
+DR-07   Core reset in mid-message: ``in_tready``    ``in_tready`` falls with the reset; the     Bench run ``test=core_reset``
         stays high for a cycle and the next word    decoder hunts for a header; sessions are
         is parsed as a header                       swept closed; pass-through is not reset
 DR-08   A double error is overwritten by fresh      Reject with status 7, write "no quote",     Unit bench of the quote store
@@ -62,10 +62,10 @@ DR-13   Messages 5 and 6 lost, 7 received: the      The request runs from the ex
         request for 5 to 6 leaves 7 dropped and     to the received number inclusive            model
         unrequested, and every later message is
         delivered one message late
-DR-14   A series in "no quote" cannot get a first   Opening entries carry absolute prices; a    Bench run ``test=sequence`` and
-        quote, and a delta after an uncorrectable   delta entry on "no quote" is rejected       ``test=conflicts``; quote store unit bench
+DR-14   A series in "no quote" cannot get a first   Opening entries carry absolute prices; a    Bench run ``test=review``; quote store unit
+        quote, and a delta after an uncorrectable   delta entry on "no quote" is rejected       bench
         error can be accepted as an absolute price  alike whether read or forwarded
-DR-15   The first complete message after a core     ``in_tuser`` marks headers; the decoder     Bench run ``test=resets``
+DR-15   The first complete message after a core     ``in_tuser`` marks headers; the decoder     Bench run ``test=core_reset``
         reset is discarded up to its ``in_tlast``   hunts for a header, not for ``in_tlast``
 DR-16   Two-word messages from alternating          The buffered update writes in the next      Bench run ``test=sequence`` (rate check);
         sessions hold the input every third cycle   free cycle; the input is held only when a   message protocol model
@@ -76,3 +76,44 @@ DR-18   A resend request that finds the queue full  The input is held until the 
         is dropped, and a quiet session never       room; ``rs_ready`` must not depend on       model
         recovers                                    ingress progress
 ======  ==========================================  ==========================================  ===============================================
+
+3 State
+=======
+
+The state of each finding's cover in the current tree is given below. Bench
+runs are those of the top-level testbench under the sign-off command's bench
+check.
+
+======  ==============================================================
+ID      State
+======  ==============================================================
+DR-01   Bench run ``test=review`` passes. The issue pipeline model finds
+        no second access to a bank at one edge.
+DR-02   Bench run ``test=workload`` passes at 1,611.3 M entries/s.
+DR-03   Bench run ``test=backpressure`` passes, with its rate check.
+DR-04   Bench run ``test=sequence`` passes. The message protocol model
+        finds no error. From the ports the bench cannot show that its
+        logon writes land in the buffered-update window.
+DR-05   Bench run ``test=ahb`` passes, with a limit write landing during
+        traffic.
+DR-06   Bench runs ``test=hclk_reset`` and ``test=crossing`` pass.
+DR-07   Bench run ``test=core_reset`` passes.
+DR-08   Unit bench of the quote store passes 1,529 checks.
+DR-09   Placed timing at SS meets setup; the loop is not yet timed after
+        the clock tree and routing.
+DR-10   Placement completes; the congestion map at global route is not
+        yet recorded.
+DR-11   Not run. The clock tree is not built yet.
+DR-12   First synthesis at both lane counts recorded; two lanes kept.
+DR-13   Bench run ``test=sequence`` passes, with new traffic after the
+        resent run.
+DR-14   Bench run ``test=review`` and the quote store unit bench pass.
+DR-15   Bench run ``test=core_reset`` passes.
+DR-16   Bench run ``test=sequence`` passes its no-hold check on
+        alternating two-word messages.
+DR-17   Not shown by a run. RTL simulation asserts a reset in every bit
+        at once, and the sign-off crossings check, which holds the raw
+        reset to synchronizer chains, needs the final netlist.
+DR-18   Bench run ``test=sequence`` passes with ``rs_ready`` low on a full
+        queue.
+======  ==============================================================

@@ -110,15 +110,15 @@ message, which then ends as truncated.
 
 The header word has the fields below.
 
-======  ======  ==================================================
-Bytes   Field   Meaning
-======  ======  ==================================================
-0       type    Message type, 0x51 for a mass quote
-1       session Session number
-2-3     count   Number of entries that follow
-4-7     .       Reserved, ignored
-8-15    seq     Session sequence number
-======  ======  ==================================================
+======  ========  ================================================
+Bytes   Field     Meaning
+======  ========  ================================================
+0       type      Message type, 0x51 for a mass quote
+1       session   Session number
+2-3     count     Number of entries that follow
+4-7     .         Reserved, ignored
+8-15    seq       Session sequence number
+======  ========  ================================================
 
 A header of another type is malformed (section 3.4).
 
