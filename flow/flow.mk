@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# flow.mk  ORFS stages from synthesis to placement
+# ----------------------------------------------------------------------------
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD    := $(FLOW_ROOT)/build/flow
+FLOW_KEYS     := $(FLOW_BUILD)/keys
+FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/kiewa_mqd/base
+FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/kiewa_mqd/base
+FLOW_LOGS     := $(FLOW_BUILD)/logs/asap7/kiewa_mqd/base
+PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+
+FLOW_THREADS    ?= 8
+FLOW_TIME_LIMIT ?= 3h
+
+# The platform sets its own list, so the full list goes on make's command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_SETTINGS := DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+                 NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(FLOW_SETTINGS)
+
+# ============================================================================
+# Stage inputs, relative to the project root
+# ============================================================================
+
+flow_files = $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(addprefix $(FLOW_ROOT)/,$(1)))))
+
+FLOW_SYNTH_INPUTS     := $(call flow_files,flow/config.mk flow/synth.mk rtl/*.sv constraints/*)
+FLOW_FLOORPLAN_INPUTS := $(call flow_files,flow/config.mk flow/floorplan.mk flow/floorplan_*.tcl \
+                           flow/scan_swap.tcl flow/pins.tcl flow/macro_*.tcl flow/tapcell.tcl \
+                           flow/pdn*.tcl flow/supply_check.tcl)
+FLOW_PLACE_INPUTS     := $(call flow_files,flow/config.mk flow/place.mk flow/global_place_post.tcl \
+                           flow/scan_stitch.tcl flow/constraint_check.tcl \
+                           flow/detail_place_*.tcl flow/supply_check.tcl)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# A stage runs again only when the hash of its inputs' content, its settings
+# and the key of the stage before it has changed, and its database is there.
+# $(1) stage, $(2) inputs, $(3) stage before, $(4) ORFS targets, $(5) database
+define flow_stage
+	@mkdir -p $(FLOW_KEYS)
+	@set -e; cd $(FLOW_ROOT); \
+	key=$$( { echo "$(FLOW_SETTINGS)"; cat $(FLOW_KEYS)/$(3).key 2>/dev/null || true; \
+	          for file in $(2); do echo "== $$file"; cat "$$file"; done; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$(cat $(FLOW_KEYS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, key $$key"; exit 0; \
+	fi; \
+	rm -f $(FLOW_KEYS)/$(1).key; \
+	start=$$(date +%s); \
+	timeout --kill-after=60 $(FLOW_TIME_LIMIT) $(FLOW_ORFS) $(4); \
+	echo "$$key" > $(FLOW_KEYS)/$(1).key; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s, key $$key"
+endef
+
+.PHONY: synth floorplan place place-report check-floorplan check-floorplan-bad
+
+synth:
+	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),none,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),synth,do-floorplan,2_floorplan.odb)
+
+place: floorplan
+	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),floorplan,do-place,3_place.odb)
+
+# ============================================================================
+# Reports and checks on the placed database
+# ============================================================================
+
+# Timing at SS, congestion from a global route and layout pictures
+place-report: place
+	timeout --kill-after=60 1h $(FLOW_ORFS) run OR_ARGS=-gui \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+FLOW_CHECK_SDC := constraints/kiewa_mqd_func.sdc constraints/kiewa_mqd_shift.sdc
+FLOW_BAD_CASE  := tests/cases/check_floorplan_bad
+
+# $(1) settings files, $(2) grade script
+flow_check = cd $(FLOW_ROOT) && CHECK_ODB=$(PLACED_ODB) CHECK_SETTINGS="$(1)" CHECK_GRADE=$(2) \
+  CHECK_SDC="$(FLOW_CHECK_SDC)" timeout 20m openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	$(call flow_check,flow/config.mk flow/floorplan.mk flow/place.mk,constraints/kiewa_mqd_grade.tcl)
+
+# The check must fail on the case's settings and grade script
+check-floorplan-bad: place
+	@if $(call flow_check,$(FLOW_BAD_CASE)/settings.mk,$(FLOW_BAD_CASE)/kiewa_mqd_grade.tcl); then \
+	  echo "check_floorplan passed a bad input"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the bad input, as it must"; \
+	fi
