@@ -33,7 +33,7 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # Continuous integration
-ci: bench unit place signoff-early check-floorplan
+ci: bench unit place signoff-early check-floorplan check-floorplan-bad
 
 # Full sign-off
 signoff:
