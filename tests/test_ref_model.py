@@ -293,7 +293,8 @@ def bench_binary():
     """Builds the testbench against the RTL named in design.json."""
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
-    build = os.path.join(ROOT, "build", "tb2", "unit")
+    build = os.path.join(ROOT, "build", "ref_model", "bench")
+    os.makedirs(build, exist_ok=True)
     files = [os.path.join(ROOT, name) for name in design["files"]]
     files += [os.path.join(ROOT, "tests", "models", "ICGx1_ASAP7_75t_L.sv")]
     files += [os.path.join(ROOT, "rtl", "models", name) for name in sorted(os.listdir(os.path.join(ROOT, "rtl", "models")))]
