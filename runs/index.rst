@@ -11,10 +11,12 @@ with ideal clocks. Area is standard-cell area without fill, taps or SRAMs.
 Run    Commit      Stage reached               WNS ps    TNS ps     Hold ps  Overflow  DRC    Area um2
 =====  ==========  ==========================  ========  =========  =======  ========  =====  ==========
 01     763e540     Synthesis, both lane counts .         .          .        .         .      8,065.3
-02     763e540     Detailed placement failed   -146      -4,795     .        .         .      .
+02     d73af94+    Detailed placement failed   -146      -4,795     .        .         .      .
 03     c9f166a     Placement, global route     -3.5      -5.6       -8.2     0         .      9,810
 =====  ==========  ==========================  ========  =========  =======  ========  =====  ==========
 
 Run 02 reports the slack after the placer's design repair, since legalization
-stopped. No run has reached the clock tree or detailed routing, so no DRC
+stopped. Its netlist came from the core RTL as it stood between commits
+d73af94 and 7d2a429 (marked d73af94+), before the last change to the scale
+unit. No run has reached the clock tree or detailed routing, so no DRC
 count exists yet.

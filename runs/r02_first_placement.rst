@@ -2,7 +2,8 @@
 Run 02: first placement, legalization failure
 =============================================
 
-The first placement of the full two-lane netlist on the planned floorplan
+The first placement of the full two-lane netlist on the planned floorplan,
+synthesized from the RTL as it stood between commits d73af94 and 7d2a429,
 stopped in detailed placement:
 
 ::
