@@ -27,10 +27,10 @@ set_clock_uncertainty -hold   8.0 [all_clocks]
 # Mode
 # ============================================================================
 
-# Scan shift is off in functional mode. The implementation flow sets
-# KIEWA_SCAN_ENABLE_FREE to leave scan_en free, so that shift paths are timed
-# at this period and get hold repair.
+# The implementation flow sets KIEWA_SCAN_ENABLE_FREE to leave scan_en free,
+# so that shift paths are timed at this period and get hold repair
 if {![info exists ::env(KIEWA_SCAN_ENABLE_FREE)] || $::env(KIEWA_SCAN_ENABLE_FREE) != 1} {
+  # Scan shift held off in functional mode
   set_case_analysis 0 [kiewa_ports scan_en]
 }
 

@@ -19,19 +19,20 @@ fakeram7_64x256     2      33.25 x 46.80     3,112.2
 Total               13                       16,454.8
 ==================  =====  ================  ==========
 
-The first synthesis of the full design at two lanes gave 61,021 cells
-(10,976 flops, 100 clock gates) in 8,055.7 um2, so the core is
-(8,055.7 + 16,454.8) / 0.53 = 46,246 um2, or 205.0 um wide and 225.6 um
-high. The flow rounds it to the row grid, and a 1 um margin on every side
-gives the die. The outline is sized before the scan flops are inserted,
-which add 0.073 um2 a flop (about 800 um2), and before placement buffers.
-The outline is fixed at RTL freeze.
+Synthesis of the full design at two lanes gives 61,022 cells, of which
+10,976 are flops and 99 are clock gates, in 8,065 um2 of Liberty area. The
+flow measures cells by their LEF outlines, 8,416 um2, so the core is
+(8,416 + 16,455) / 0.53 = 46,926 um2, or 206.7 um wide and 227.1 um high.
+The flow rounds it to the row grid, and a 1 um margin on every side gives the
+die. The outline is sized before the scan flops are inserted, which add
+0.073 um2 a flop (about 800 um2), and before placement buffers. It is fixed
+at RTL freeze. The outline is given in the following table.
 
 ========================  ===================
 Item                      Value
 ========================  ===================
-Core                      206.55 x 227.07 um
-Die                       208.62 x 229.28 um
+Core                      206.71 x 227.07 um
+Die                       208.74 x 229.41 um
 Aspect ratio              1.10
 Rows                      0.27 um, 841 in the core height
 ========================  ===================
@@ -56,12 +57,12 @@ West column   0-40          Limits copies (north, R180 over MY, pin faces
                             east, clock pins meeting at the shared edge),
                             ingress and parser (middle), sequence table
                             (south, MY, pin face east)
-Bank field    44.2-154.1    Eight quote banks in two rows of four. Each
+Bank field    44.8-153.7    Eight quote banks in two rows of four. Each
                             row is two pairs, MY and R0, whose pin faces
                             look at each other across a 20 um channel
 Centre band   y 94-133      Issue, crossbar read muxes, SEC-DED, both
                             lanes' apply
-East column   173.3-206.6   Two output buffer SRAMs against the east edge,
+East column   173.5-206.7   Two output buffer SRAMs against the east edge,
                             one in each bank row (R0, pin faces west), FIFO
                             control and the out register between them
 South strip   full width    Second pass-through register and ``pt_out``
@@ -70,7 +71,7 @@ South strip   full width    Second pass-through register and ``pt_out``
 
 The bank field is centred between the west column and a clearance of 15 um
 in front of the output SRAMs. With the core of section 1, that clearance is
-18.2 um. The centre band is 227.07 - 2 x 10 - 2 x 84 = 39.1 um high.
+19.8 um. The centre band is 227.07 - 2 x 10 - 2 x 84 = 39.1 um high.
 
 3 Keep-outs
 ===========
@@ -119,8 +120,9 @@ bit runs straight across the bank field on M5, which the SRAMs leave free.
 5 Power grid
 ============
 
-Signals use M1 to M7 and the supplies use M8 and M9 alone. The grid is given
-in the following table.
+Signals use M1 to M7. The supply straps use M8 and M9 alone and reach the M1
+and M2 rails of the rows through via stacks. The grid is given in the
+following table.
 
 =====  ==========  ===========  =========  ====================================
 Layer  Width (um)  Pitch (um)   Region     Connection
@@ -133,12 +135,12 @@ M8     0.800       5.40 a pair  SRAMs      Via to M9
 =====  ==========  ===========  =========  ====================================
 
 A VDD and a VSS strap form a pair 1.0 um apart, so any 16.72 um wide SRAM has
-at least one pair over it. The stacks from M9 to M2 are at most four cuts
-wide, so that they block little of M3 to M7, and every via array of the grid
-uses a cut pitch of 0.114 um, which keeps the V6 and V8 cut spacing. M8 is
-used only over the SRAMs, because an M8 strap parallel to the rails over a row
-would cover the rails under it and leave them no room for a stack. The block's
-supply pins are the M9 straps. The flow checks that every supply pin is on
+at least one pair over it. The stacks from M9 to M2 and to the SRAM bars are
+at most four cuts wide, so that they block little of M3 to M7. The stacks
+and the M8 to M9 vias use a cut pitch of 0.114 um, which keeps the V6 and V8
+cut spacing. M8 is used only over the SRAMs, because an M8 strap over a row
+would lie along the rails under it and leave them no room for a stack. The
+block's supply pins are the M9 straps. The flow checks that every supply pin is on
 its net and that both grids are whole after the grid is built and again after
 placement.
 
@@ -157,17 +159,17 @@ Port budgets count from the mean clock arrival at the registers. Every port
 has a driver of BUFx4_ASAP7_75t_L and a load of 10 fF. The budgets are given
 in the following table.
 
-=============================  =========  ============  =============
-Ports                          Clock      func (ps)     shift (ps)
-=============================  =========  ============  =============
-``in_*``, ``rs_*``             clk_core   560           3,000
-``out_*``                      clk_core   620           3,000
-``pt_*``                       clk_core   680           3,000
-``ahb_*``                      hclk       1,600         3,000
-``scan_*``, chains 0 to 6      clk_core   372.4         3,000
-``scan_in[7]``, ``scan_out[7]``  hclk     1,200         3,000
-``rst_core_n``, ``hresetn``    own clock  bound below   bound below
-=============================  =========  ============  =============
+=================================  =========  ============  ============
+Ports                              Clock      func (ps)     shift (ps)
+=================================  =========  ============  ============
+``in_*``, ``rs_*``                 clk_core   560           3,000
+``out_*``                          clk_core   620           3,000
+``pt_*``                           clk_core   680           3,000
+``ahb_*``                          hclk       1,600         3,000
+``scan_*`` of chains 0 to 6        clk_core   372.4         3,000
+``scan_in[7]``, ``scan_out[7]``    hclk       1,200         3,000
+``rst_core_n``, ``hresetn``        own clock  bound below   bound below
+=================================  =========  ============  ============
 
 The exceptions are the same in both modes. Each is a bound, with the hold
 check dropped, as listed below.
@@ -206,12 +208,12 @@ the reset synchronizers stay out of scan. After global placement the flops are
 ordered along a serpentine of 10.8 um bands and stitched into eight chains, as
 given below. No chain ends on the first stage of a synchronizer.
 
-=======  ===========  ==========================================
-Chains   Clock        Flops
-=======  ===========  ==========================================
+=======  ============  ===========================================
+Chains   Clock         Flops
+=======  ============  ===========================================
 0 to 6   ``clk_core``  Equal runs of the serpentine order
 7        ``hclk``      Every ``hclk`` flop, no lockup latch needed
-=======  ===========  ==========================================
+=======  ============  ===========================================
 
 8 Flow and checks
 =================
@@ -250,3 +252,6 @@ Grade                  Values of section 6, read by both SDCs
 
 ``make check-floorplan-bad`` runs the same check on the settings and grade
 script of ``tests/cases/check_floorplan_bad``, which must fail.
+``make place-report`` writes the placed timing at SS grouped by the units
+that each path crosses, the congestion of a global route, and pictures of
+the placement, the congestion and the power grid, under ``build/flow``.

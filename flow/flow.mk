@@ -7,8 +7,6 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    := $(FLOW_ROOT)/build/flow
 FLOW_KEYS     := $(FLOW_BUILD)/keys
 FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/kiewa_mqd/base
-FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/kiewa_mqd/base
-FLOW_LOGS     := $(FLOW_BUILD)/logs/asap7/kiewa_mqd/base
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
 
 FLOW_THREADS    ?= 8
@@ -40,8 +38,9 @@ FLOW_PLACE_INPUTS     := $(call flow_files,flow/config.mk flow/place.mk flow/glo
 # Stages
 # ============================================================================
 
-# A stage runs again only when the hash of its inputs' content, its settings
-# and the key of the stage before it has changed, and its database is there.
+# A stage is run again when its key, a hash of its inputs' content, its
+# settings and the key of the stage before it, has changed, or when its
+# database is missing. File dates play no part.
 # $(1) stage, $(2) inputs, $(3) stage before, $(4) ORFS targets, $(5) database
 define flow_stage
 	@mkdir -p $(FLOW_KEYS)
@@ -73,10 +72,12 @@ place: floorplan
 # Reports and checks on the placed database
 # ============================================================================
 
-# Timing at SS, congestion from a global route and layout pictures
+# Timing at SS by unit, congestion from a global route and layout pictures
 place-report: place
-	timeout --kill-after=60 1h $(FLOW_ORFS) run OR_ARGS=-gui \
+	timeout --kill-after=60 1h $(FLOW_ORFS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	timeout --kill-after=60 1h $(FLOW_ORFS) run OR_ARGS=-gui \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_images.tcl RUN_LOG_NAME_STEM=3_place_images
 
 FLOW_CHECK_SDC := constraints/kiewa_mqd_func.sdc constraints/kiewa_mqd_shift.sdc
 FLOW_BAD_CASE  := tests/cases/check_floorplan_bad

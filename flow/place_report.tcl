@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place_report.tcl  Placed timing, congestion and layout pictures
+# place_report.tcl  Placed timing by unit and congestion
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -99,8 +99,10 @@ dict for {key entry} $groups {
 }
 close $stream
 
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $reports/kiewa_place_timing.rpt
+foreach group {clk_core hclk} {
+  report_checks -path_delay max -scenes slow -path_group $group -group_path_count 5 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/kiewa_place_timing.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/kiewa_place_timing.rpt
 puts "Timing report: $reports/kiewa_place_timing.rpt"
 
@@ -108,38 +110,5 @@ puts "Timing report: $reports/kiewa_place_timing.rpt"
 # Congestion
 # ============================================================================
 
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/kiewa_place_congestion.rpt
-
-# ============================================================================
-# Pictures
-# ============================================================================
-
-# The view has no size without a window, so every picture names its area
-set die  [$block getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-proc picture {file area} {
-  save_image -area $area -resolution 0.2 $file
-  puts "Picture: $file"
-}
-
-if {[gui::enabled]} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Layers/M8" visible false
-  gui::set_display_controls "Layers/M9" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Misc/Instances/Pins" visible true
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  picture $reports/kiewa_placed.png $area
-
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  picture $reports/kiewa_congestion.png $area
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
-
-  gui::set_display_controls "Layers/M8" visible true
-  gui::set_display_controls "Layers/M9" visible true
-  gui::set_display_controls "Nets/*" visible true
-  picture $reports/kiewa_power.png $area
-}

@@ -22,6 +22,19 @@ proc stitch::new_net {name} {
   return $net
 }
 
+# Port buffers were placed for the nets they had before stitching, so they
+# are moved next to their pins
+proc stitch::near_port {inst port} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set pin   [lindex [[$block findBTerm $port] getBPins] 0]
+  set box   [lindex [$pin getBoxes] 0]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+}
+
 # Net that a chain input starts from: the port's own net, or the output of a
 # port buffer when the placer inserted one
 proc stitch::head_net {port} {
@@ -40,6 +53,7 @@ proc stitch::head_net {port} {
       if {[$out getNet] eq "NULL"} {
         $out connect [new_net "${port}_buffered"]
       }
+      near_port $inst $port
       return [$out getNet]
     }
   }
@@ -71,6 +85,7 @@ proc stitch::tail_load {port} {
       return $load
     }
     if {![string match BUF* $master]} break
+    near_port $inst $port
     set load [$inst findITerm A]
     set net  [$load getNet]
   }
@@ -114,7 +129,7 @@ proc stitch::link {chain flops} {
     $scan_in connect $net
     set out [$inst findITerm QN]
     if {[$out getNet] eq "NULL"} {
-      $out connect [new_net "scan_chain_${chain}_[llength $flops]_[$inst getId]"]
+      $out connect [new_net "scan_chain_${chain}_[$inst getId]"]
     }
     set net [$out getNet]
   }

@@ -48,7 +48,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
-  [$scan_inst findITerm SI] connect [dict get $nets D]
+  if {[dict get $nets D] ne "NULL"} {
+    [$scan_inst findITerm SI] connect [dict get $nets D]
+  }
   incr swapped
 }
 
