@@ -37,7 +37,16 @@ report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -digits 1 -fields {slew cap fanout}
 
 repair_design_helper
-repair_timing_helper
+
+# Hold repair. Run 06 found 10,784 endpoints short at FF (port inputs
+# against the mean arrival, scan shift paths) and stopped (RSZ-0064) at
+# -68.3 ps once it had inserted the default 20% of the instance count in
+# BUFx2. The kit's hold buffers HB1xp67 to HB4xp67, barred by the
+# platform's *xp* pattern for the rest of the flow, give several times the
+# delay per cell, and the budget is raised so that the repair is not cut off.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 50
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
