@@ -14,6 +14,7 @@ all: finish
 
 # Flow stages, hand-off views, own checks and simulations, models
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 include scripts/checks.mk
 include tests/sims.mk

@@ -1,0 +1,218 @@
+======================
+Kiewa-MQD timing ECO
+======================
+
+1 Stage
+=======
+
+The timing ECO repairs the last setup, hold, slew and capacitance misses of
+``kiewa_mqd`` on its routed database. It runs after the final stage of the
+flow and writes its results as a separate flow variant (``eco``), so that
+the flow's results (variant ``base``) are left as they were. The
+target ``eco`` is in ``flow/eco.mk``, which the top-level Makefile includes
+after ``flow/flow.mk``. It depends on ``finish`` and is keyed as the flow's
+stages are (section 3).
+
+One OpenROAD session, started through the ``run`` target of the flow scripts,
+makes the repair in the following order.
+
+1. The parasitics of each corner are read (section 4), then the functional
+   constraints with the clock tree marked as built, and the timing before
+   the repair is reported.
+2. Filler and decap cells are removed and an incremental global route is
+   opened.
+3. ``repair_design`` mends slew and capacitance. ``repair_timing`` then
+   mends setup, and after it hold, at SS and FF together.
+4. The cells that the repair left as they were are locked, so that only
+   new and changed cells are legalized, and are unlocked afterwards.
+5. The wires of the nets whose pins were added, removed, moved or reshaped
+   are removed. The incremental global route is closed and the detailed
+   router routes those nets.
+6. Fill is placed again, supplies are connected and checked, and the result
+   is written as ``6_1_fill.odb``.
+7. The result is extracted, the constraints are read again and the timing
+   after the repair is reported, with a table of both.
+
+The final report and the GDS of the flow are then made for the variant
+(``do-6_report`` and ``do-gds``), which gives the same five results as the
+final stage of the flow.
+
+2 Inputs and outputs
+====================
+
+The stage reads the files below. Paths are relative to the project root.
+
+=====================================  ==================================  ==================================
+File                                   Folder                              Use
+=====================================  ==================================  ==================================
+``6_final.odb``                        ``build/flow/results/asap7/``       Routed database
+                                       ``kiewa_mqd/base``
+``6_final.sdc``                        The same                            Read first by the loader of the
+                                                                           flow scripts
+``kiewa_mqd_func.sdc``                 ``constraints``                     Constraints of the repair and of
+                                                                           both reports
+``SS.spef``, ``FF.spef``               Sign-off's ``parasitics`` folder    Parasitics before the repair,
+                                                                           when given
+=====================================  ==================================  ==================================
+
+The results are written to ``build/flow/results/asap7/kiewa_mqd/eco`` and
+are listed in the following table.
+
+======================  ==========================================================
+File                    Content
+======================  ==========================================================
+``6_1_fill.odb``        Repaired, routed and filled database
+``6_1_fill.sdc``        Constraints as read after the repair
+``6_final.odb``         Database of the final report
+``6_final.gds``         Layout
+``6_final.v``           Netlist without physical-only cells
+``6_final.spef``        Parasitics of the final report
+``6_final.sdc``         Copy of ``6_1_fill.sdc``
+``6_final.def``         DEF of the final report
+======================  ==========================================================
+
+The session log is ``6_0_eco.log`` in ``build/flow/logs/asap7/kiewa_mqd/eco``,
+beside the router's log ``6_0_eco_route.log``. The router's violations
+and the congestion of the incremental global route are in
+``build/flow/reports/asap7/kiewa_mqd/eco`` (``6_0_eco_drc.rpt``,
+``6_0_eco_congestion.rpt``), and the extractions made by the stage are in
+the variant's objects folder (``6_0_eco_before.spef``,
+``6_0_eco_after.spef``).
+
+The hand-off views, the layout checks and sign-off read the ``base``
+variant by default. They are pointed to the ECO's results by
+``VIEWS_RESULTS`` (Kiewa-MQD hand-off views, section 2), by the database
+variables of the layout checks (Kiewa-MQD layout checks, section 1) and by
+``[files]`` in the sign-off configuration.
+
+3 Settings
+==========
+
+The stage uses the flow's settings (``FLOW_THREADS`` threads, the
+``DONT_USE_CELLS`` list and the settings of ``flow/config.mk``). Its own
+make variables are given below.
+
+======================  ========  ==============================================================
+Variable                Default   Use
+======================  ========  ==============================================================
+``ECO_SPEF_SLOW``       empty     Sign-off's SS parasitics of the routed database
+``ECO_SPEF_FAST``       empty     Sign-off's FF parasitics of the routed database
+``ECO_BASE_VARIANT``    ``base``  Variant whose ``6_final.odb`` is repaired
+``ECO_VARIANT``         ``eco``   Variant written
+``ECO_ROUTE_ATTEMPTS``  3         Detailed routing runs allowed, counting the first (section 6)
+``ECO_TIME_LIMIT``      3h        Time limit of each of the two sessions of the flow scripts
+======================  ========  ==============================================================
+
+A second round is run on the first round's results with
+``ECO_BASE_VARIANT=eco ECO_VARIANT=eco2``. Each variant has its own key, a
+hash of the key of the variant repaired (that of the final stage for
+``base``), the flow's settings, the stage's variables, the content of
+``flow/eco.mk``, ``flow/eco.tcl``, ``flow/supply_check.tcl`` and the
+constraints, and the content of the parasitic files given. The stage is run
+again when the key has changed or the variant's ``6_final.gds`` is missing.
+Each run first deletes the variant's results and its key, and a variant
+cannot be written over the one that it repairs.
+
+4 Parasitics
+============
+
+Sign-off extracts the final layout with the kit's rules and adds the via
+resistance, which the kit's rules do not hold. Its files are written to
+``parasitics/SS.spef`` and ``parasitics/FF.spef`` in its output folder (for
+``make signoff-run``, ``build/signoff/full``) and are given to the stage as
+follows::
+
+    make eco ECO_SPEF_SLOW=build/signoff/full/parasitics/SS.spef \
+             ECO_SPEF_FAST=build/signoff/full/parasitics/FF.spef
+
+Both files must be given, or neither. The files must come from a sign-off
+run on the database that is repaired. Without them the stage extracts the
+database with the kit's OpenRCX rules and reads the one file at both
+corners, since ASAP7 has one set of extraction rules. The log states which
+parasitics were used. The hierarchy divider is taken from each file's
+header, because sign-off writes ``|`` when cell names hold a slash.
+
+``extract_parasitics`` takes the router's patch shapes out of the wires that
+it reads. Each extraction is therefore made in a separate OpenROAD
+session, on a database that has already been written. After reading the
+parasitics the stage requires that all drivers with loads are annotated,
+which rejects files of another netlist.
+
+5 Repair
+========
+
+The margins are those of the flow, 5 ps for setup and 10 ps for hold
+(``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` of the clock tree stage).
+The kit's hold buffers HB1xp67 to HB4xp67 are barred by the platform's
+``*xp*`` pattern and are freed for the hold repair alone, as after the
+clock tree.
+
+The parasitics read in section 4 stay on the nets that the repair does not
+change. Changed nets are estimated, by ``repair_design`` from placement and
+by ``repair_timing`` from the incremental global route. ``repair_design``
+cannot use the global route on a routed database, because it stops on
+some nets with RSZ-0074 (a route that does not reach every pin). The
+global-route estimate holds more wire capacitance than extraction, which
+makes setup repair cautious and hold repair optimistic. The hold margin is
+meant to cover the difference, and the timing after the repair is measured
+on a fresh extraction.
+
+Cells with the status PLACED that the repair did not change are set to
+LOCKED for the detailed placement and back to PLACED after it. A cell
+whose master changed between threshold voltages keeps its pin shapes, so
+its nets keep their wires. The detailed router can still move the wires of
+nets near the new cells, clock nets included (closing: tool traps between a
+stock flow and sign-off, section ECOs).
+
+6 Failures
+==========
+
+A failure stops the session with a non-zero status, so ``make eco``
+fails and no key is written. The variant then holds no final results. The
+conditions are listed in the following table.
+
+============  ==============================================================
+Message       Condition
+============  ==============================================================
+FLW-0990      Database, SDC, rules or a given parasitic file missing, or
+              parasitics given for one corner only
+FLW-0991      Extraction wrote no parasitics
+FLW-0992      Annotation report unreadable, or naming an unknown driver
+FLW-0993      Driver with loads and without parasitics, or partial
+              parasitics
+FLW-0994      No constrained path at a corner, or a figure unreadable
+DRT message   Detailed routing stopped for any reason other than DRT-1231,
+              or stopped on the last attempt
+FLW-0997      DRT-1231 on a pin that is on no net
+FLW-0999      Nets left unrouted
+FLW-0989      Router violations after routing
+Tool message  Any other command error, for example DPL-0036 when a new cell
+              finds no site
+Status 124    Session over ``ECO_TIME_LIMIT``
+============  ==============================================================
+
+When the router leaves violations, the database is written as
+``6_1_fill-failed.odb`` for inspection. When the router stops with
+DRT-1231 (a pin without an access point) on a net that the repair did not
+touch, the wire of that net is removed as well and the routing is run
+again, up to ``ECO_ROUTE_ATTEMPTS`` runs in all. Each removal is logged as
+FLW-0998. Setup or hold endpoints that still fail after the repair do not
+stop the stage. They are counted in FLW-0988 and judged by sign-off.
+
+7 Limits
+========
+
+- Only the functional mode is timed, with ``scan_en`` left free as in the
+  flow, so that shift paths get hold repair. Mode ``shift`` and the hand-off
+  constraints are not timed by the stage.
+- The timing after the repair comes from the stage's extraction, which
+  has no via resistance, so it can read better than sign-off does.
+- The repair changes no clock net, although the router can move their
+  wires. Antennas are not checked, since the kit's LEF has no antenna
+  rules.
+- New cells can only go where fill was. When no free site lies within the
+  legalizer's reach, the stage stops (DPL-0036).
+- Only the annotation of loaded nets is checked in the parasitic files
+  given. A file from an older routing of the same netlist is not detected.
+- The rerouting after DRT-1231 has not yet met a real stop of the router,
+  and the stage has not yet been run on a routed ``kiewa_mqd`` database.

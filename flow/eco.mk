@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# eco.mk  Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+ECO_BASE_VARIANT   ?= base
+ECO_VARIANT        ?= eco
+ECO_RESULTS        := $(FLOW_BUILD)/results/asap7/kiewa_mqd/$(ECO_VARIANT)
+ECO_TIME_LIMIT     ?= 3h
+ECO_ROUTE_ATTEMPTS ?= 3
+
+# Sign-off's parasitics of the routed database, one file a corner, for
+# example build/signoff/full/parasitics/SS.spef and FF.spef. Left empty,
+# the stage extracts its own.
+ECO_SPEF_SLOW      ?=
+ECO_SPEF_FAST      ?=
+
+ECO_SDC            := $(FLOW_ROOT)/constraints/kiewa_mqd_func.sdc
+ECO_BEFORE_KEY     := $(FLOW_KEYS)/$(if $(filter base,$(ECO_BASE_VARIANT)),finish,$(ECO_BASE_VARIANT)).key
+ECO_INPUTS         := $(call flow_files,flow/eco.mk flow/eco.tcl flow/supply_check.tcl constraints/*)
+ECO_SPEF           := $(strip $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+ECO_OUTPUTS        := $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
+
+ECO_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT) ECO_SDC=$(ECO_SDC) \
+                ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+                ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
+ECO_ORFS     := timeout --kill-after=60 $(ECO_TIME_LIMIT) $(FLOW_ORFS) $(ECO_SETTINGS)
+
+# ============================================================================
+# Stage
+# ============================================================================
+
+# Keyed as the flow's stages are, on the key of the variant repaired (the
+# final stage's for base), the stage's own files and the content of the
+# parasitics given, with one key for each variant. The old results go first, so that a failed run leaves no
+# database that could pass for a good one.
+.PHONY: eco
+
+eco: finish
+	@set -e; cd $(FLOW_ROOT); \
+	if [ "$(ECO_VARIANT)" = "$(ECO_BASE_VARIANT)" ]; then \
+	  echo "eco: ECO_VARIANT must differ from ECO_BASE_VARIANT ($(ECO_BASE_VARIANT))"; exit 1; \
+	fi; \
+	for file in $(ECO_BEFORE_KEY) $(ECO_SPEF); do \
+	  if [ ! -s "$$file" ]; then echo "eco: $$file is missing or empty"; exit 1; fi; \
+	done; \
+	key=$$( { echo "$(FLOW_SETTINGS) $(ECO_SETTINGS)"; cat $(ECO_BEFORE_KEY); \
+	          for file in $(ECO_INPUTS); do echo "== $$file"; cat "$$file"; done; \
+	          for file in $(ECO_SPEF); do sha256sum "$$file"; done; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(FLOW_KEYS)/$(ECO_VARIANT).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco: inputs unchanged, key $$key"; exit 0; \
+	fi; \
+	rm -f $(FLOW_KEYS)/$(ECO_VARIANT).key $(ECO_RESULTS)/6_*; \
+	start=$$(date +%s); \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	$(ECO_ORFS) do-6_report do-gds; \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
+	for file in $(ECO_OUTPUTS); do \
+	  if [ ! -s "$$file" ]; then echo "eco: $$file was not written"; exit 1; fi; \
+	done; \
+	echo "$$key" > $(FLOW_KEYS)/$(ECO_VARIANT).key; \
+	echo "eco: done in $$(( $$(date +%s) - start )) s, key $$key, results in $(ECO_RESULTS)"

@@ -1,0 +1,360 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] supply_check.tcl]
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+# extract_parasitics takes the router's patch shapes out of the wires that
+# it reads, so it runs in a session of its own on a database already written.
+proc eco_extract {odb spef} {
+  set script [file join $::env(OBJECTS_DIR) [file rootname [file tail $spef]]_rcx.tcl]
+  set file [open $script w]
+  puts $file "read_db {$odb}"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $file "write_spef {$spef}"
+  close $file
+  file delete $spef
+  puts "Extracting [file tail $odb] with [file tail $::env(RCX_RULES)]"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+    >@ stdout 2>@ stderr
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    utl::error FLW 991 "Extraction of $odb wrote no parasitics"
+  }
+}
+
+# The mode's constraints are read after the parasitics, because the port
+# budgets count from the mean clock arrival at the registers
+proc eco_timing {spef_files} {
+  foreach corner $::env(CORNERS) {
+    set spef [dict get $spef_files $corner]
+    set divider /
+    set file [open $spef r]
+    while {[gets $file line] >= 0 && ![string match {\*D_NET*} $line]} {
+      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $file
+    sta::set_path_divider $divider
+    log_cmd read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(ECO_SDC)]
+  set_propagated_clock [all_clocks]
+
+  # A driver without parasitics is allowed only on a net without loads
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    utl::error FLW 992 "Parasitic annotation report could not be read"
+  }
+  set loaded 0
+  set listed 0
+  foreach line [split $report "\n"] {
+    if {[string match "Found * partially unannotated drivers*" $line]} {
+      set listed 0
+    } elseif {[string match "Found * unannotated drivers*" $line]} {
+      set listed 1
+    } elseif {$listed && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL"} {
+        utl::error FLW 992 "Driver $pin_name without parasitics is not in the netlist"
+      }
+      set net [$pin net]
+      if {$net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        incr loaded
+        if {$loaded <= 20} {
+          puts "  $pin_name drives loads without parasitics"
+        }
+      }
+    }
+  }
+  if {$loaded > 0 || $partial > 0} {
+    utl::error FLW 993 "Parasitics miss $loaded loaded drivers and are partial on $partial"
+  }
+  puts "Parasitics on every loaded net ($unannotated drivers without loads)"
+}
+
+proc eco_figures {title} {
+  puts "\n$title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+  report_checks -path_delay min -digits 1 -fields {slew cap fanout}
+
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] > 1e29} {
+      utl::error FLW 994 "$title: no constrained path at the $corner corner"
+    }
+    dict set figures "$corner setup WNS (ps)" [sta::worst_slack -max -corner $corner]
+    dict set figures "$corner setup TNS (ps)" [sta::total_negative_slack -max -corner $corner]
+    dict set figures "$corner hold WNS (ps)"  [sta::worst_slack -min -corner $corner]
+    dict set figures "$corner hold TNS (ps)"  [sta::total_negative_slack -min -corner $corner]
+  }
+  dict set figures "setup endpoints" [sta::endpoint_violation_count max]
+  dict set figures "hold endpoints"  [sta::endpoint_violation_count min]
+  dict set figures "slew violations" [sta::max_slew_violation_count]
+  dict set figures "cap violations"  [sta::max_capacitance_violation_count]
+  dict for {name value} $figures {
+    if {![string is double -strict $value]} {
+      utl::error FLW 994 "$title: '$name' could not be read ('$value')"
+    }
+    set digits [expr {[string match "*(ps)" $name] ? 1 : 0}]
+    puts [format "  %-22s %10.${digits}f" $name $value]
+  }
+  return $figures
+}
+
+# Pins by their shapes, so that a swap between threshold voltages, which
+# keeps the layout of the cell, leaves the net as it is
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$iterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# Routed database and constraints
+set base_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_BASE_VARIANT)]
+set base_odb [file join $base_dir 6_final.odb]
+foreach file [list $base_odb [file join $base_dir 6_final.sdc] $::env(ECO_SDC) $::env(RCX_RULES)] {
+  if {![file isfile $file]} {
+    utl::error FLW 990 "ECO input $file is missing"
+  }
+}
+
+# Parasitics, from sign-off for every corner or extracted here
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  set name ECO_SPEF_[string toupper $corner]
+  if {[env_var_exists_and_non_empty $name]} {
+    if {![file isfile $::env($name)]} {
+      utl::error FLW 990 "ECO input $::env($name) ($name) is missing"
+    }
+    dict set spef_files $corner [file normalize $::env($name)]
+  }
+}
+if {[dict size $spef_files] == 0} {
+  set spef [file join $::env(OBJECTS_DIR) 6_0_eco_before.spef]
+  eco_extract $base_odb $spef
+  foreach corner $::env(CORNERS) {
+    dict set spef_files $corner $spef
+  }
+  set parasitics "own extraction"
+  puts "Parasitics: own extraction with [file tail $::env(RCX_RULES)], one file for every corner"
+} elseif {[dict size $spef_files] == [llength $::env(CORNERS)]} {
+  set parasitics "sign-off parasitics"
+  dict for {corner spef} $spef_files {
+    puts "Parasitics: $corner from the given $spef"
+  }
+} else {
+  utl::error FLW 990 "Parasitics given for [dict keys $spef_files] only, of the corners $::env(CORNERS)"
+}
+
+load_design [file join .. $::env(ECO_BASE_VARIANT) 6_final.odb] \
+  [file join .. $::env(ECO_BASE_VARIANT) 6_final.sdc]
+set_dont_use $::env(DONT_USE_CELLS)
+eco_timing $spef_files
+set before [eco_figures "Before the ECO, $parasitics"]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set block [ord::get_db_block]
+log_cmd remove_fillers
+
+# Cells and pins as routed
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_pins [$net getName] [eco_net_pins $net]
+}
+
+log_cmd global_route -start_incremental
+
+# On a routed database the resizer builds its trees from the routes that
+# the detailed router left, and repair_design stops on some nets (RSZ-0074).
+# It is given placement estimates for the nets that it changes instead. The
+# parasitics read above stay on every other net.
+est::set_parasitics_src placement
+repair_design_helper
+repair_timing_helper -setup
+
+# The kit's hold buffers are barred by the platform's *xp* pattern, so they
+# are freed for the hold repair alone
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Only new and changed cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+  if {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells changed
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+utl::info FLW 995 "ECO cells: $added added, $changed resized or moved, $removed removed"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Nets changed
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco_net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 996 "ECO nets: $rerouted with new or moved pins, their wires removed"
+
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+# Router settings of the flow
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+
+# The router can stop (DRT-1231) on a pin of a net that the ECO did not
+# touch, whose access a new neighbour has taken. That net's wire is removed
+# too and the routing run again.
+set route_log [file join $::env(LOG_DIR) 6_0_eco_route.log]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} break
+
+  set file [open $route_log r]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "Detailed routing failed on attempt $attempt: $message"
+  }
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      set bterm [$block findBTerm $pin_name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 997 "DRT-1231 names $pin_name, which is on no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 998 "Routing again without the wire of [$net getName] (DRT-1231 on $pin_name)"
+  }
+}
+
+set drc_count [drt::detailed_route_num_drvs]
+if {![design_is_routed -verbose]} {
+  utl::error FLW 999 "Nets are left unrouted after the ECO"
+}
+
+# Fill and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+supply_check
+
+# A database with violations is kept under another name, for inspection
+if {$drc_count > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  utl::error FLW 989 "Detailed routing left $drc_count violations, see 6_0_eco_drc.rpt"
+}
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ============================================================================
+# Timing after the ECO
+# ============================================================================
+
+set spef [file join $::env(OBJECTS_DIR) 6_0_eco_after.spef]
+eco_extract $::env(RESULTS_DIR)/6_1_fill.odb $spef
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  dict set spef_files $corner $spef
+}
+eco_timing $spef_files
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set after [eco_figures "After the ECO, own extraction"]
+report_design_area
+
+# Summary
+puts "\nECO summary"
+puts [format "  %-22s %10s %10s" "" before after]
+dict for {name value} $before {
+  set digits [expr {[string match "*(ps)" $name] ? 1 : 0}]
+  puts [format "  %-22s %10.${digits}f %10.${digits}f" $name $value [dict get $after $name]]
+}
+puts [format "  %-22s %10s %10d" "DRC violations" - $drc_count]
+set failing [expr {[dict get $after "setup endpoints"] + [dict get $after "hold endpoints"]}]
+if {$failing > 0} {
+  utl::warn FLW 988 "$failing setup or hold endpoints still fail after the ECO"
+}
