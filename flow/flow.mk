@@ -47,18 +47,19 @@ FLOW_FINISH_INPUTS    := $(call flow_files,flow/route.mk flow/final_*.tcl)
 # A stage is run again when its key, a hash of its inputs' content, its
 # settings and the key of the stage before it, has changed, or when its
 # database is missing. File dates play no part.
-# $(1) stage, $(2) inputs, $(3) stage before, $(4) ORFS targets, $(5) database
+# $(1) stage, $(2) inputs, $(3) stage before, $(4) ORFS targets, $(5) database,
+# $(6) settings of this stage alone, which join its key only when given
 define flow_stage
 	@mkdir -p $(FLOW_KEYS)
 	@set -e; cd $(FLOW_ROOT); \
-	key=$$( { echo "$(FLOW_SETTINGS)"; cat $(FLOW_KEYS)/$(3).key 2>/dev/null || true; \
+	key=$$( { echo "$(FLOW_SETTINGS)"; $(if $(6),echo "$(6)";) cat $(FLOW_KEYS)/$(3).key 2>/dev/null || true; \
 	          for file in $(2); do echo "== $$file"; cat "$$file"; done; } | sha256sum | cut -c1-16 ); \
 	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$(cat $(FLOW_KEYS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1): inputs unchanged, key $$key"; exit 0; \
 	fi; \
 	rm -f $(FLOW_KEYS)/$(1).key; \
 	start=$$(date +%s); \
-	timeout --kill-after=60 $(FLOW_TIME_LIMIT) $(FLOW_ORFS) $(4); \
+	timeout --kill-after=60 $(FLOW_TIME_LIMIT) $(FLOW_ORFS) $(6) $(4); \
 	echo "$$key" > $(FLOW_KEYS)/$(1).key; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s, key $$key"
 endef
@@ -80,8 +81,17 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),cts,do-5_1_grt,5_1_grt.odb)
 
+# FLOW_ROUTE_ITERATIONS stops the detailed router after that many
+# iterations, violations or not, so that a first pass reaches GDS and
+# sign-off in a working day. The antenna repair after it is left out,
+# since each of its rounds routes the whole block again. Left empty, the
+# router runs to its own end.
+FLOW_ROUTE_ITERATIONS ?=
+FLOW_ROUTE_LIMITED    := $(if $(FLOW_ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) \
+                           SKIP_ANTENNA_REPAIR_POST_DRT=1)
+
 route: grt
-	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(FLOW_ROUTE_LIMITED))
 
 finish: route
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),route,do-finish do-gds,6_final.gds)
