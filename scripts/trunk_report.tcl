@@ -150,7 +150,11 @@ proc near_pin {boxes x0 y0 x1 y1} {
 
 set exceptions {}
 set wire_total [dict create]
+set patch_total [dict create]
 set via_total  [dict create]
+# One decoder serves every net: deleting and making them again corrupted
+# the heap on a routed database
+set decoder [odb::dbWireDecoder]
 set rows {}
 foreach entry $trunk_nets {
   lassign $entry port net
@@ -158,6 +162,7 @@ foreach entry $trunk_nets {
   set wire [$net getWire]
   set lengths [dict create]
   set vias [dict create]
+  set patches [dict create]
   set faults 0
   if {$wire eq "NULL"} {
     lappend exceptions [format "%-40s not routed" $name]
@@ -166,7 +171,6 @@ foreach entry $trunk_nets {
   }
   set boxes [pin_boxes $net]
 
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer ""
   set last {}
@@ -222,17 +226,15 @@ foreach entry $trunk_nets {
         }
       } \
       $::odb::dbWireDecoder_RECT {
-        # Patches count as wire of their longer side
-        lassign [$decoder getRect] dx0 dy0 dx1 dy1
+        # The Tcl binding of getRect cannot return the patch's offsets, so a
+        # patch is judged at the point it is attached to and adds no length
         if {![llength $last]} {
           stop "$name: patch on $layer with no position"
         }
         lassign $last x y
-        set length [expr {max(abs($dx1 - $dx0), abs($dy1 - $dy0))}]
-        dict incr lengths $layer $length
+        dict incr patches $layer
         if {$layer ni $trunk_layers &&
-            !($layer in $access_layers && [near_pin $boxes [expr {$x + $dx0}] [expr {$y + $dy0}] \
-                                                          [expr {$x + $dx1}] [expr {$y + $dy1}]])} {
+            !($layer in $access_layers && [near_pin $boxes $x $y $x $y])} {
           lappend exceptions [format "%-40s %-3s patch at (%.3f %.3f)" $name $layer \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
           incr faults
@@ -246,10 +248,10 @@ foreach entry $trunk_nets {
         stop "$name: wire opcode $opcode not understood"
       }
   }
-  odb::delete_dbWireDecoder $decoder
 
   dict for {key value} $lengths { dict incr wire_total $key $value }
   dict for {key value} $vias    { dict incr via_total $key $value }
+  dict for {key value} $patches { dict incr patch_total $key $value }
   lappend rows [list $port $name $lengths $vias $faults]
 }
 
@@ -321,6 +323,8 @@ foreach port $clock_ports {
   lappend counts "$port [llength [lsearch -all -index 0 $trunk_nets $port]]"
 }
 lappend lines "[llength $trunk_nets] trunk nets ([join $counts {, }]), $leaf_count leaf nets not listed"
+set patch_counts [lmap layer [by_level [dict keys $patch_total]] {format "%s %d" $layer [dict get $patch_total $layer]}]
+lappend lines "Patches, judged at their point and counted apart: [expr {[llength $patch_counts] ? [join $patch_counts {, }] : {none}}]"
 lappend lines "[llength $exceptions] exceptions"
 
 file mkdir [file dirname $report_file]
