@@ -64,7 +64,7 @@ define flow_stage
 	echo "$(1): done in $$(( $$(date +%s) - start )) s, key $$key"
 endef
 
-.PHONY: synth floorplan place cts grt route finish place-report final-images check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route finish place-report check-floorplan check-floorplan-bad
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),none,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -106,11 +106,6 @@ place-report: place
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 	timeout --kill-after=60 1h $(FLOW_ORFS) run OR_ARGS=-gui \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_images.tcl RUN_LOG_NAME_STEM=3_place_images
-
-# Pictures of the routed database
-final-images: finish
-	timeout --kill-after=60 1h $(FLOW_ORFS) run OR_ARGS=-gui \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/final_images.tcl RUN_LOG_NAME_STEM=6_final_images
 
 FLOW_CHECK_SDC := constraints/kiewa_mqd_func.sdc constraints/kiewa_mqd_shift.sdc
 FLOW_BAD_CASE  := tests/cases/check_floorplan_bad
