@@ -25,8 +25,9 @@ flow measures cells by their LEF outlines, 8,416 um2, so the core is
 (8,416 + 16,455) / 0.53 = 46,926 um2, or 206.7 um wide and 227.1 um high.
 The flow rounds it to the row grid, and a 1 um margin on every side gives the
 die. The outline is sized before the scan flops are inserted, which add
-0.073 um2 a flop (about 800 um2), and before placement buffers. It is fixed
-at RTL freeze. The outline is given in the following table.
+0.073 um2 a flop (about 800 um2), and before placement buffers. It was fixed
+at RTL freeze (Kiewa-MQD mass-quote delta decoder, section 13). The outline
+is given in the following table.
 
 ========================  ===================
 Item                      Value

@@ -658,3 +658,30 @@ only to avoid a one-cycle wait of a same-series entry. The window covers the
 five previous clock cycles whether or not they issued, and an opening entry
 reads or forwards like a delta entry, so a double error in its base also
 gives status 7.
+
+13 RTL freeze
+=============
+
+The RTL is frozen after the first full pass to GDS and sign-off (run 07 of
+the run log). The frozen RTL is that of commit c9f166a, and the files in
+``rtl/`` have not changed since. None of the runs of the first pass called
+for an RTL change. Sign-off on run 07 passed the bench, coverage,
+gate-level simulation, size, equivalence, structure and crossings checks,
+and its misses lie in the unfinished routing and in timing by a few
+picoseconds (Kiewa-MQD run log, run 07).
+
+The outline is fixed with the RTL. It was sized for a starting utilization
+of 53% from the synthesized cells and the SRAMs (Kiewa-MQD floorplan, power
+grid and clocks, section 1) and is given in the following table.
+
+========================  ===================
+Item                      Value
+========================  ===================
+Die                       208.74 x 229.41 um
+Core                      206.71 x 227.07 um
+Starting utilization      53.09%
+Aspect ratio              1.099
+========================  ===================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, which its commit message names.

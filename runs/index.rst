@@ -16,6 +16,7 @@ Run    Commit      Stage reached               WNS ps    TNS ps     Hold ps  Ove
 04     9c8b777     Detailed routing, stopped   +5.1      0.0        -13.0    0         .      11,621
 05     64de6e9     Clock tree, global route    -31.5     -57.7      +9.1     0         .      12,322
 06     ad0645b     Clock tree; stopped in GRT  -3.6      -5.0       -67.4    .         .      .
+07     1df105c     GDS, sign-off; route cut    -1.7      -3.7       -4.5     0         3,696  11,823
 =====  ==========  ==========================  ========  =========  =======  ========  =====  ==========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -30,5 +31,9 @@ placed at WNS -0.8 ps. After its tree the ``clk_core`` arrival spread over
 placement parasitics after repair. Hold repair found 10,784 failing
 endpoints, inserted 220 buffers and stopped (RSZ-0064) with 68.3 ps left on
 a scan input into ``u_tracker``. Global routing was running when the
-session's runs were ended. No run has finished detailed routing, so no
-DRC count exists yet.
+session's runs were ended (record: run 06, hold repair cut off by the
+buffer budget). Run 07 gives the sign-off figures on the extracted layout
+(setup at SS, hold at FF, the worst of both modes), the router's violation
+count after its second iteration, where it was stopped, and the
+standard-cell area of the routed block without fill and taps (record: run
+07, first GDS).

@@ -7,34 +7,44 @@ validates them against per-class limits and sends the results as a 256-bit
 stream. It is one flat hard macro, `kiewa_mqd`, in ASAP7 at the long-life
 grade, with 13 SRAM macros and about 61,000 cells, at 805.66 MHz.
 
-![Placed kiewa_mqd, run 03](runs/placed.png)
+![Routed kiewa_mqd, run 07, with the router's markers](runs/r07_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. **The design is not signed off**: the first pass (run 04) was
-stopped in detailed routing by the stage time limit, with 6,332 router
-violations left, so no GDS or routed database has been judged by the
-sign-off command yet.
+`runs/`. **The design is not signed off.** Run 07 is the first to reach GDS
+and a full sign-off run, but its detailed routing was stopped after two
+iterations (`FLOW_ROUTE_ITERATIONS=1`) with 3,696 router violations left,
+so the layout checks judge a block that is not routed clean.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | c9f166a, bench `test=workload` |
 | Latency, conflict-free entry | at most 14 cycles | 11 | c9f166a, bench `test=workload` |
-| clk_core setup at SS | WNS 0 | +5.3 ps after the tree and repair, placement parasitics; not routed | 9c8b777, run 04 |
-| Hold at SS and FF | 0 | +9.2 ps after repair (run 04); -60.9 ps left on `scan_in[0]` (run 05) | 9c8b777 run 04, 64de6e9 run 05 |
-| Cells | about 50,000 planned | 61,035 at synthesis, 66,502 placed | 763e540 run 01, c9f166a run 03 |
-| Starting utilization | 53% | 53.09% (cells and SRAMs over the core) | bb6c746, `make check-outline` on run 04 |
-| Outline aspect | at most 1.3 | 1.099 (die 208.74 x 229.41 um) | bb6c746, `make check-outline` on run 04 |
-| SLVT share | at most 35% of cells | 3.8% after the tree | 9c8b777, `make check-slvt` on run 04 |
-| Global route overflow | 0 | 0 after the tree | 9c8b777, run 04 |
-| clk_core skew | 80 ps | 178 ps stock tree (run 04); 46 ps with leaf balancing (run 05), placement parasitics | 9c8b777 run 04, 64de6e9 run 05 |
-| Clock trunks on M6 and M7 | no exception | not measured (not routed) | |
-| Static IR drop | 2.5% per rail | not run | |
+| Setup, every mode, SS | WNS 0 | -1.7 ps (func, 3 endpoints, TNS -3.7 ps); shift met | 1df105c, run 07, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | -4.5 ps at FF on `pt_in[68]` (func and shift, 1 endpoint) | 1df105c, run 07, `signoff` slack |
+| Cells | about 50,000 planned | 61,035 at synthesis, 84,490 routed (no fill or taps) | 763e540 run 01, 1df105c run 07 |
+| Starting utilization | 53% | 53.09% (cells and SRAMs over the core) | bb6c746, `make check-outline` on run 07 |
+| Outline aspect | at most 1.3 | 1.099 (die 208.74 x 229.41 um) | bb6c746, `make check-outline` on run 07 |
+| SLVT share | at most 35% of cells | 3.8% | 1df105c, `make check-slvt` on run 07 |
+| Global route overflow | 0 | 0 | 9501c9a, run 07 |
+| Router violations | 0 | 3,696 after two iterations | 1df105c, run 07 |
+| clk_core skew | 80 ps | 66.5 ps at SS, 45.7 ps at FF, extracted | 1df105c, `make check-skew` on run 07 |
+| Clock trunks on M6 and M7 | no exception | 1,740 exceptions on 6,065 trunk nets (M5 and V5 mostly) | 7f75536, `make trunk-report` on run 07 |
+| Static IR drop | 2.5% per rail | 0.95% on VDD, 0.64% on VSS (`signoff` ir passes) | 1df105c, run 07 |
 | Mutants | 26 of 30, 14 of 20 | passing, 3 survivors | c9f166a, `make bench` |
-| Coverage | 90% of lines and branches | 99.60% lines, 98.48% branches | c9f166a, `signoff --only coverage` |
-| Sign-off | SIGNOFF PASS | not run on a routed layout | |
+| Coverage | 90% of lines and branches | 99.60% lines, 98.48% branches (c9f166a); the coverage check passes on run 07 | c9f166a, 1df105c run 07 |
+| Sign-off | SIGNOFF PASS | no verdict yet: routing, lvs, slack and clocks fail on run 07; drc and mutants were still running when this was written | 1df105c, run 07 |
+
+## RTL freeze
+
+The RTL is frozen after the first full pass to GDS and sign-off (run 07).
+The files in `rtl/` are those of commit c9f166a, and no run of the pass
+called for a change. The outline is fixed with it: a die of 208.74 x
+229.41 um and a core of 206.71 x 227.07 um, from a starting utilization of
+53.09% (Kiewa-MQD mass-quote delta decoder, section 13). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Use
 
@@ -55,14 +65,15 @@ case, the trunk report's bad case, the flow through placement, which stops
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, `signoff run --early` on the placed
 database, and the floorplan check, which must also fail on its bad input.
-It took 25 minutes on a clean clone with an empty HOME (commit ad0645b).
+It took 31.5 minutes on a clean clone with an empty HOME (commit be0cb60).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
-| `make signoff` | Flow to GDS, then the sign-off command, every own check and the hand-off views; fails if any failed |
+| `make signoff` | Flow to GDS, then the sign-off command, every own check and the hand-off views; fails if any failed. Run 07 was made with `make signoff FLOW_ROUTE_ITERATIONS=1`, which stops detailed routing after its second iteration |
+| `make eco` | Timing ECO on the routed database, written as flow variant `eco` (Kiewa-MQD timing ECO); not yet run on the design |
 | `make own-checks` | Skew, outline, SLVT share, trunk report, scan-shift and four-state simulations, with their bad cases |
 | `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode SDCs with the grade, trunk report |
 | `make place-report` | Placed timing by unit, congestion and pictures |
@@ -86,24 +97,34 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 
 ## Open items and known weaknesses
 
-- No routed database, GDS or hand-off view of the design exists yet, so the
-  sign-off command has not judged the layout. Run 04 reached detailed
-  routing, where the 3 hour stage limit (now 6 hours) stopped it in its
-  third iteration with 6,332 violations. After the second, 43% of the 7,014
-  violations were M3 shorts. The grid's four-cut stacks from every M2 rail to M9
-  (9,170 per supply net) are the likely cause, and are to be changed before
-  the next pass. On the netlist after its clock tree, signoff's
-  size, equiv, rtl, gatesim, structure and crossings checks pass (rtl rests
-  on random cycles for 254 of 35,555 compare points). RTL freeze is not
-  declared.
-- The stock clock tree spreads `clk_core` arrival over 178 ps against the
-  80 ps target. The leaf balancing of commit 64de6e9 brings it to 46 ps from
-  placement parasitics (run 05), at the cost of 5,310 buffers, but no
-  routed run has confirmed it. Run 05 also left 60.9 ps of hold on
-  `scan_in[0]`, whose minimum delay counts from the mean clock arrival.
-- The hand-off views were built only on stand-in databases. The Liberty
+- Run 07's detailed routing was stopped after two iterations
+  (`FLOW_ROUTE_ITERATIONS=1`) with 3,696 router violations, most of them on
+  M2 and M3 in the channels between the SRAM columns and banks and 662 on
+  M6. A route to the router's own end took about an hour an iteration and
+  did not fit in the session. The layout's sign-off misses that follow
+  from it (routing, LVS shorts, DRC) stand in `signoff/pending`.
+- Timing at sign-off missed by a few picoseconds on run 07: setup -1.7 ps
+  on three lane-1 to lane-0 paths in `u_apply` (func, SS) and hold -4.5 ps
+  on `pt_in[68]` at FF (func and shift). The timing ECO stage (`make eco`)
+  exists but has not yet been run on the design, since its detailed route
+  would also meet the router's open violations.
+- The clock trunks leave M6 and M7 in 1,740 places (555 M5 segments, 802
+  V5 vias and others) on 6,065 trunk nets. The trunk report counts the
+  leaf-balancing chains as trunk nets, since they drive buffers. A router
+  patch is judged at the point it hangs from and adds no length, because
+  the Tcl binding of the wire decoder cannot return its offsets.
+- The clk_core skew meets 80 ps on the routed and extracted database
+  (66.5 ps at SS, 45.7 ps at FF), with 5,310 leaf delay buffers. Before
+  routing, from placement estimates, it read 84.0 and 95.2 ps.
+- The hand-off views were built on run 07's database, all but the trunk
+  report, which fails its check and is left out of the views. The Liberty
   models hold the maximum arcs alone and none of the grade's derates, which
-  `write_timing_model` drops (Kiewa-MQD hand-off views, section 3).
+  `write_timing_model` drops (Kiewa-MQD hand-off views, section 3). The
+  three SPEF views are one extraction, since the kit has one set of RC
+  rules.
+- A target that depends on `finish` and is run without the
+  `FLOW_ROUTE_ITERATIONS` of the last route starts the full route again,
+  since the setting is part of the route stage's key.
 - The scan-shift simulation is zero-delay and uses the kit's RVT models for
   the LVT and SLVT cells. The four-state simulation runs on Yosys's
   conversion of the RTL, in which every `if` becomes a multiplexer, so it
