@@ -85,7 +85,9 @@ machine's memory together.
 
 The sign-off command was run on the whole of run 07
 (``make signoff-run SIGNOFF_RECORD=--record``, 4 jobs). Its results are
-given below, as far as the run had gone when this record was written.
+given below. The verdict was SIGNOFF FAIL, with 22 checks passed and
+routing, drc, lvs, slack, clocks and electrical failed. The run took
+80 minutes.
 
 ==============  ==========  ==================================================
 Check           Result      Figure or first miss
@@ -93,7 +95,7 @@ Check           Result      Figure or first miss
 lock, design    pass        .
 bench           pass        16 of 16 runs
 coverage        pass        3 of 3 items
-mutants         .           not finished when written
+mutants         pass        2 of 2 items
 gatesim         pass        24 of 24 runs, synthesized and final netlists
 size            pass        .
 equiv           pass        6 of 6 items
@@ -106,13 +108,16 @@ ir              pass        0.95% on VDD, 0.64% on VSS
 power           pass        4 of 4 items
 routing         fail        32 of 36 items, the router's violations
 lvs             fail        156 shorts, VDD to VSS among them
-drc             .           not finished when written
+drc             fail        9 of 12 rules, 115 M6.S.1 the most, 97 windows
 corners         pass        11 of 11 items
 slack           fail        setup -1.7 ps (func, SS), hold -4.5 ps (FF)
 clocks          fail        57 clock pins over 60 ps at TT, worst 133.0 ps
 sdc             pass        23 of 23 items
 constrained     pass        19 of 19 items
 exceptions      pass        3 of 3 items
+electrical      fail        100 pins over 0.16 ns slew at SS, worst 222.1 ps
+parasitics      pass        3 of 3 items
+rtl             pass        7 of 7 items
 ==============  ==========  ==================================================
 
 The setup misses are three paths from lane 1's ``q4_accept`` into lane 0

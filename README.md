@@ -33,9 +33,9 @@ so the layout checks judge a block that is not routed clean.
 | clk_core skew | 80 ps | 66.5 ps at SS, 45.7 ps at FF, extracted | 1df105c, `make check-skew` on run 07 |
 | Clock trunks on M6 and M7 | no exception | 1,740 exceptions on 6,065 trunk nets (M5 and V5 mostly) | 7f75536, `make trunk-report` on run 07 |
 | Static IR drop | 2.5% per rail | 0.95% on VDD, 0.64% on VSS (`signoff` ir passes) | 1df105c, run 07 |
-| Mutants | 26 of 30, 14 of 20 | passing, 3 survivors | c9f166a, `make bench` |
+| Mutants | 26 of 30, 14 of 20 | passing, 3 survivors | c9f166a `make bench`; passes on run 07 |
 | Coverage | 90% of lines and branches | 99.60% lines, 98.48% branches (c9f166a); the coverage check passes on run 07 | c9f166a, 1df105c run 07 |
-| Sign-off | SIGNOFF PASS | no verdict yet: routing, lvs, slack and clocks fail on run 07; drc and mutants were still running when this was written | 1df105c, run 07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs, slack, clocks and electrical fail, each in `signoff/pending` | 1df105c, run 07 |
 
 ## RTL freeze
 
