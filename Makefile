@@ -12,9 +12,10 @@ CONFIG    := signoff/kiewa_mqd.toml
 
 all: finish
 
-# Flow variant signed off, checked and handed off: base, the flow's own
-# result, or eco, the timing ECO on it (make eco)
-SIGNOFF_VARIANT ?= base
+# Flow variant signed off, checked and handed off: eco, the timing ECO on
+# the flow's routed database (make eco), which mends the last misses with
+# extracted parasitics, or base, the flow's own result
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_RESULTS  = $(FLOW_BUILD)/results/asap7/kiewa_mqd/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGE   := $(if $(filter base,$(SIGNOFF_VARIANT)),finish,eco)
 

@@ -19,18 +19,21 @@ makes the repair in the following order.
 1. The parasitics of each corner are read (section 4), then the functional
    constraints with the clock tree marked as built, and the timing before
    the repair is reported.
-2. Filler and decap cells are removed and an incremental global route is
-   opened.
-3. ``repair_design`` mends slew and capacitance. ``repair_timing`` then
+2. Filler and decap cells are removed, and the non-default rule is taken
+   off every net that has one (section 5).
+3. The drivers of pins over the slew limit less the margin are resized up
+   within their family while the timing reads the given parasitics
+   (section 5). An incremental global route is then opened.
+4. ``repair_design`` mends slew and capacitance. ``repair_timing`` then
    mends setup, and after it hold, at SS and FF together.
-4. The cells that the repair left as they were are locked, so that only
+5. The cells that the repair left as they were are locked, so that only
    new and changed cells are legalized, and are unlocked afterwards.
-5. The wires of the nets whose pins were added, removed, moved or reshaped
+6. The wires of the nets whose pins were added, removed, moved or reshaped
    are removed. The incremental global route is closed and the detailed
    router routes those nets.
-6. Fill is placed again, supplies are connected and checked, and the result
+7. Fill is placed again, supplies are connected and checked, and the result
    is written as ``6_1_fill.odb``.
-7. The result is extracted, the constraints are read again and the timing
+8. The result is extracted, the constraints are read again and the timing
    after the repair is reported, with a table of both.
 
 The final report and the GDS of the flow are then made for the variant
@@ -79,11 +82,11 @@ and the congestion of the incremental global route are in
 the variant's objects folder (``6_0_eco_before.spef``,
 ``6_0_eco_after.spef``).
 
-The hand-off views, the layout checks and sign-off read the ``base``
-variant by default. They are pointed to the ECO's results by
-``VIEWS_RESULTS`` (Kiewa-MQD hand-off views, section 2), by the database
-variables of the layout checks (Kiewa-MQD layout checks, section 1) and by
-``[files]`` in the sign-off configuration.
+``make signoff`` signs off, checks and hands off the ``eco`` variant by
+default: it builds the ECO after the final stage, and ``SIGNOFF_VARIANT``
+(``eco`` or ``base``) sets the variant that the hand-off views, the layout
+checks and the sign-off command read (``-D variant=`` on the command's
+line, ``variant`` under ``[vars]`` in the sign-off configuration).
 
 3 Settings
 ==========
@@ -97,10 +100,14 @@ Variable                Default   Use
 ======================  ========  ==============================================================
 ``ECO_SPEF_SLOW``       empty     Sign-off's SS parasitics of the routed database
 ``ECO_SPEF_FAST``       empty     Sign-off's FF parasitics of the routed database
+``ECO_RC``              signoff   Parasitics when no file is given: ``signoff``, the sign-off
+                                  command's parasitics check alone on the variant repaired,
+                                  or ``own``, the stage's own extraction
 ``ECO_BASE_VARIANT``    ``base``  Variant whose ``6_final.odb`` is repaired
 ``ECO_VARIANT``         ``eco``   Variant written
 ``ECO_ROUTE_ATTEMPTS``  3         Detailed routing runs allowed, counting the first (section 6)
-``ECO_SLEW_MARGIN``     5         Slew margin of ``repair_design``, in percent
+``ECO_SLEW_MARGIN``     5         Slew margin of the driver resizing and of ``repair_design``,
+                                  in percent
 ``ECO_SETUP_MARGIN``    2         Setup margin of ``repair_timing``, in ps
 ``ECO_HOLD_MARGIN``     3         Hold margin of ``repair_timing``, in ps
 ``ECO_TIME_LIMIT``      3h        Time limit of each of the two sessions of the flow scripts
@@ -129,9 +136,19 @@ follows::
              ECO_SPEF_FAST=build/signoff/full/parasitics/FF.spef
 
 Both files must be given, or neither. The files must come from a sign-off
-run on the database that is repaired. Without them the stage extracts the
-database with the kit's OpenRCX rules and reads the one file at both
-corners, since ASAP7 has one set of extraction rules. The log states which
+run on the database that is repaired. Without them, and with ``ECO_RC`` at
+its default ``signoff``, the stage first runs the sign-off command's
+parasitics check alone on the variant repaired::
+
+    signoff run signoff/kiewa_mqd.toml --only parasitics -D variant=base \
+      -j 4 --out build/signoff/eco_rc
+
+and reads the SS and FF files that it writes. On run 09's database that
+check took 402 s. The key then names the sign-off command's version in
+place of the files' content, since the files follow from the database
+repaired. With ``ECO_RC=own`` the stage extracts the database with the
+kit's OpenRCX rules and reads the one file at both corners, since ASAP7
+has one set of extraction rules. The log states which
 parasitics were used. The hierarchy divider is taken from each file's
 header, because sign-off writes ``|`` when cell names hold a slash.
 
@@ -153,6 +170,34 @@ scan enable pin).
 The kit's hold buffers HB1xp67 to HB4xp67 are barred by the platform's
 ``*xp*`` pattern and are freed for the hold repair alone, as after the
 clock tree.
+
+Before the resizer is started, the stage reads the slew of every pin from
+the parasitics of section 4 (``report_check_types -max_slew``, the worst
+1,000 pins of all corners) and takes each pin over the limit less
+``ECO_SLEW_MARGIN``. The driver of that pin's net is replaced by the
+smallest larger cell of its family: the same name up to the drive
+strength, the same threshold voltage, and not in ``DONT_USE_CELLS``. This
+is repeated up to three times. A resized cell stays on its nets, whose
+parasitics stay valid apart from the new pin capacitance. Pins on clock
+nets and ports are reported and left alone, since the tree and the port
+budgets are not the ECO's. This step exists because ``repair_design``
+reads placement estimates here: on run 09's database it saw 2 of the 9
+pins over 160 ps at SS, which lay on two nets, a BUFx5 driving 26 loads
+over 30 x 22 um and a BUFx3 driving a net 87 um long. On that database, in
+a session that read sign-off's SS parasitics, the step resized the BUFx5
+to BUFx10 and the BUFx3 to BUFx4f in three rounds, and the worst slew at SS
+fell from 171.8 ps to 151.6 ps. FLW-0986 gives the number of drivers
+resized.
+
+The route stage routes the neighbours of the trunk nets at the LEF's
+spacing, since its second pass holds the trunks as special wires
+(Kiewa-MQD layout checks, section 5.4), so the tree builder's non-default
+rule (double spacing on the root nets) is kept among the trunks alone. The
+route stage takes that rule off when it joins its two passes. The stage
+takes it off every net that still has it, as on databases routed before
+that change: on run 09 the ECO's router reported the neighbours of the
+hclk and clk_core root nets as 85 spacing violations that it could not
+clear (run 09e).
 
 The parasitics read in section 4 stay on the nets that the repair does not
 change. Changed nets are estimated, by ``repair_design`` from placement and
@@ -194,6 +239,8 @@ DRT message   Detailed routing stopped for any reason other than DRT-1231,
 FLW-0997      DRT-1231 on a pin that is on no net
 FLW-0999      Nets left unrouted
 FLW-0989      Router violations after routing
+FLW-0987      Slew report unreadable, naming an unknown pin, or a cell
+              without a LEF view
 Tool message  Any other command error, for example DPL-0036 when a new cell
               finds no site
 Status 124    Session over ``ECO_TIME_LIMIT``
@@ -224,7 +271,13 @@ stop the stage. They are counted in FLW-0988 and judged by sign-off.
   given. A file from an older routing of the same netlist is not detected.
 - ``repair_design`` reads placement estimates on every net, so it does not
   see a slew miss that only the extracted wire shows. On run 09 it found 2
-  of the 9 pins that sign-off read over 160 ps at SS.
+  of the 9 pins that sign-off read over 160 ps at SS. The driver resizing
+  of section 5 reads the extracted slew, but it only resizes drivers; a
+  pin that the largest cell of its family cannot bring under the limit is
+  left to ``repair_design`` and to sign-off.
+- The driver resizing reads the worst 1,000 pins of the slew report. With
+  more pins over the limit less the margin, the rest waits for the next
+  round.
 
 8 Metal-only changes
 ====================

@@ -179,14 +179,14 @@ first in ``5_2_route_trunk.guide``.
 The guides alone do not hold the router to M6 and M7. On run 08's global
 route the trunk pass left 2,620 exceptions on 242 trunk nets when it had no
 other limit. Nor can the router be given M6 as its lowest layer, since it
-then makes no vias below V6 and cannot reach the pins. For this pass M2 to
-M5 are covered with obstructions everywhere except in a window round each
-pin of a trunk net. A window is the pin widened by 0.3 um and rounded out
-to a grid of 0.27 um, so it reaches at most 0.57 um from the pin, well
-inside the 2 um of pin access. Each row of grid cells outside the windows
-becomes one obstruction for each run of closed cells, and runs that repeat
-in the rows above are merged. The obstructions are removed before the
-results are written.
+then makes no vias below V6 and cannot reach the pins. With
+``TRUNK_PIN_WINDOW`` set (in um), M2 to M5 are covered with obstructions
+for this pass everywhere except in a window round each pin of a trunk net:
+the pin widened by ``TRUNK_PIN_WINDOW`` and rounded out to a grid of
+0.27 um. Each row of grid cells outside the windows becomes one obstruction
+for each run of closed cells, and runs that repeat in the rows above are
+merged. The obstructions are removed before the results are written. The
+default is no obstructions, for the reason given below.
 
 The router runs without its own pin access (``-no_pin_access``) on the
 access points that global routing stored, since its pin access crashed
@@ -206,8 +206,24 @@ block had the same 444 (Kiewa-MQD run log, run 09). The obstructions were
 added after run 09. On a 19,341-cell test block with 19 trunk nets they cut
 the exceptions of a one-pass route from 32 to 3, a 0.13 um M5 jog inside
 another trunk's pin window, since all trunks share one set of windows. On
-the full design the trunk pass with obstructions has not yet run to its
-end.
+the full design, from run 09's global route, the router did not converge
+with them. Its violations after the first and second iterations are
+compared in the following table. Both trials were stopped in the second
+iteration, which took about three times as long as the whole trunk pass
+without obstructions.
+
+========================  =========================  ==========================
+Trunk pass                After the first iteration  In the second iteration
+========================  =========================  ==========================
+No obstructions (run 09)  438                        17 at its end
+Windows of 0.3 um         497                        256 at 70%
+Windows of 1.7 um         445                        287 at 40%
+========================  =========================  ==========================
+
+The trunk pass can repair none of its violations later, since the second
+pass holds the trunks, so a trunk pass that does not reach zero would leave
+router violations in the routed block. The route stage therefore runs
+without obstructions, and the exceptions stay a listed miss.
 
 The second pass is a scratch session that reads the LEFs, the trunk pass's
 DEF and the saved guides. Each trunk net is held: its wiring is copied into
@@ -231,7 +247,14 @@ second pass added and the new places of cells that it moved, and reads the
 wiring onto the existing nets in floorplan mode, because an incremental DEF
 read skips nets. It ends as the stock stage does, with the antenna report,
 a stop on any unrouted net and ``5_2_route.odb``, so that the later stages
-and the sign-off command see ordinary routed nets.
+and the sign-off command see ordinary routed nets. Before the result is
+written, the join takes the tree builder's non-default rule (double
+spacing) off every net that has it. The trunks keep that spacing among
+themselves, since the trunk pass routed them with it, but the second pass
+routed their neighbours at the LEF's spacing. A rule left on the database
+would state a spacing that the wiring does not keep, and a later router
+reports every such neighbour as a violation: the timing ECO on run 09 met
+85 of them and could not clear them (Kiewa-MQD timing ECO, section 5).
 
 The obstructions are shared by all trunk nets, so a trunk can still drop
 below M6 inside the window of a pin of another trunk net, and the trunk

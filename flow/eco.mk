@@ -15,14 +15,28 @@ ECO_HOLD_MARGIN    ?= 3
 
 # Sign-off's parasitics of the routed database, one file a corner, for
 # example build/signoff/full/parasitics/SS.spef and FF.spef. Left empty,
-# the stage extracts its own.
+# the stage has the sign-off command extract the database repaired
+# (ECO_RC = signoff, its parasitics check alone) or extracts its own
+# without via resistance (ECO_RC = own).
 ECO_SPEF_SLOW      ?=
 ECO_SPEF_FAST      ?=
+ECO_RC             ?= signoff
+ECO_RC_OUT         := $(BUILD)/signoff/eco_rc
 
 ECO_SDC            := $(FLOW_ROOT)/constraints/kiewa_mqd_func.sdc
 ECO_BEFORE_KEY     := $(FLOW_KEYS)/$(if $(filter base,$(ECO_BASE_VARIANT)),finish,$(ECO_BASE_VARIANT)).key
 ECO_INPUTS         := $(call flow_files,flow/eco.mk flow/eco.tcl flow/supply_check.tcl constraints/*)
 ECO_SPEF           := $(strip $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+ifeq ($(ECO_SPEF),)
+ifeq ($(ECO_RC),signoff)
+ECO_SPEF_SLOW      := $(ECO_RC_OUT)/parasitics/SS.spef
+ECO_SPEF_FAST      := $(ECO_RC_OUT)/parasitics/FF.spef
+ECO_SPEF           := $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+ECO_RC_RUN         := 1
+else ifneq ($(ECO_RC),own)
+$(error ECO_RC must be signoff or own, not $(ECO_RC))
+endif
+endif
 ECO_OUTPUTS        := $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
 
 ECO_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT) ECO_SDC=$(ECO_SDC) \
@@ -46,17 +60,23 @@ eco: finish
 	if [ "$(ECO_VARIANT)" = "$(ECO_BASE_VARIANT)" ]; then \
 	  echo "eco: ECO_VARIANT must differ from ECO_BASE_VARIANT ($(ECO_BASE_VARIANT))"; exit 1; \
 	fi; \
-	for file in $(ECO_BEFORE_KEY) $(ECO_SPEF); do \
+	for file in $(ECO_BEFORE_KEY) $(if $(ECO_RC_RUN),,$(ECO_SPEF)); do \
 	  if [ ! -s "$$file" ]; then echo "eco: $$file is missing or empty"; exit 1; fi; \
 	done; \
-	key=$$( { echo "$(FLOW_SETTINGS) $(ECO_SETTINGS)"; cat $(ECO_BEFORE_KEY); \
+	key=$$( { echo "$(FLOW_SETTINGS) $(ECO_SETTINGS) ECO_RC=$(ECO_RC)"; cat $(ECO_BEFORE_KEY); \
 	          for file in $(ECO_INPUTS); do echo "== $$file"; cat "$$file"; done; \
-	          for file in $(ECO_SPEF); do sha256sum "$$file"; done; } | sha256sum | cut -c1-16 ); \
+	          $(if $(ECO_RC_RUN),echo "sign-off parasitics of $(ECO_BASE_VARIANT)"; signoff --version;, \
+	          for file in $(ECO_SPEF); do sha256sum "$$file"; done;) } | sha256sum | cut -c1-16 ); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(FLOW_KEYS)/$(ECO_VARIANT).key 2>/dev/null)" = "$$key" ]; then \
 	  echo "eco: inputs unchanged, key $$key"; exit 0; \
 	fi; \
 	rm -f $(FLOW_KEYS)/$(ECO_VARIANT).key $(ECO_RESULTS)/6_*; \
 	start=$$(date +%s); \
+	$(if $(ECO_RC_RUN),signoff run $(CONFIG) --only parasitics -D variant=$(ECO_BASE_VARIANT) \
+	  -j $(SIGNOFF_THREADS) --out $(ECO_RC_OUT); \
+	for file in $(ECO_SPEF); do \
+	  if [ ! -s "$$file" ]; then echo "eco: sign-off wrote no $$file"; exit 1; fi; \
+	done;) \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 	$(ECO_ORFS) do-6_report do-gds; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \

@@ -130,6 +130,108 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
+# Drivers of pins over the slew limit less the ECO's margin, resized up
+# within their family (same function, pins and threshold voltage) while the
+# timing reads the parasitics given. The resizer's repair_design reads
+# placement estimates here and saw 2 of run 09's 9 pins over the limit,
+# all on two nets (a BUFx5 driving 26 loads and a BUFx3 driving 87 um).
+# A resized cell keeps its net, so the parasitics of the net stay valid.
+proc eco_cell_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 987 "Cell $name has no LEF view"
+  }
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_slew_drivers {margin rounds} {
+  set resized {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 1000 -digits 4
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    set over 0
+    set parsed 0
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} \
+              $line -> pin_name limit slew slack]} continue
+      incr parsed
+      if {$slew <= $limit * (1.0 - $margin / 100.0)} continue
+      incr over
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL"} {
+        set port [sta::find_port [sta::top_instance] $pin_name]
+        if {$port ne "NULL"} {
+          puts "  $pin_name: a port, left to the port's budget"
+          continue
+        }
+        utl::error FLW 987 "Slew report names $pin_name, which is not in the netlist"
+      }
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        # The clock tree is the tree stage's, and its trunks are routed
+        # apart: a clock pin over the limit is reported, not resized
+        puts "  $pin_name: on clock net [get_full_name $net], left as it is"
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] $inst
+      }
+    }
+    if {$parsed == 0 && [regexp {VIOLATED|MET} $report]} {
+      utl::error FLW 987 "The slew report could not be read"
+    }
+    puts "Slew round $round: $over pins over [format %.0f [expr {100 - $margin}]]% of the limit, [dict size $drivers] drivers"
+    if {[dict size $drivers] == 0} break
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f)?(_ASAP7_75t_[A-Z]+)$} $master -> family drive fraction fast suffix]} {
+        puts "  $name ($master): no larger cell of its family"
+        continue
+      }
+      set area [eco_cell_area $master]
+      set best ""
+      set best_area 0
+      foreach cell [get_lib_cells -quiet */${family}x*$suffix] {
+        set cell_name [get_name $cell]
+        if {![regexp "^${family}x\\d+(p\\d+)?f?${suffix}\$" $cell_name]} continue
+        if {[eco_dont_use $cell_name]} continue
+        set cell_area [eco_cell_area $cell_name]
+        if {$cell_area <= $area} continue
+        if {$best eq "" || $cell_area < $best_area} {
+          set best $cell
+          set best_area $cell_area
+        }
+      }
+      if {$best eq ""} {
+        puts "  $name ($master): no larger cell of its family"
+        continue
+      }
+      replace_cell $inst $best
+      dict lappend resized $name [get_name $best]
+      incr changed
+    }
+    if {$changed == 0} break
+  }
+  dict for {name cells} $resized {
+    puts "  $name now [lindex $cells end]"
+  }
+  utl::info FLW 986 "Slew: [dict size $resized] drivers resized up"
+}
+
 # ============================================================================
 # Inputs
 # ============================================================================
@@ -184,6 +286,19 @@ set before [eco_figures "Before the ECO, $parasitics"]
 set block [ord::get_db_block]
 log_cmd remove_fillers
 
+# The route stage routes every other net round the held trunks at the LEF's
+# spacing, so the tree builder's non-default rule on the root nets is not
+# kept by their neighbours. Left on, it made run 09e's router report 85
+# violations by those nets that it could not clear.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rule taken off $ndr_nets nets"
+
 # Cells and pins as routed
 set cells {}
 foreach inst [$block getInsts] {
@@ -194,6 +309,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set net_pins [$net getName] [eco_net_pins $net]
 }
+
+# Slew read from the parasitics given, before the resizer's estimates
+eco_slew_drivers $::env(ECO_SLEW_MARGIN) 3
+set mid [eco_figures "After the slew resizing, $parasitics"]
 
 log_cmd global_route -start_incremental
 

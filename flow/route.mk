@@ -24,8 +24,15 @@ export POST_GLOBAL_ROUTE_TCL = $(KIEWA_FLOW_DIR)/global_route_post.tcl
 # Exceptions left by the trunk pass do not stop the stage: run 09's trunk
 # pass left 444 (M5 jogs at the grid's via stacks, M3 pin access beyond
 # 2 um), and the routed block is judged by make trunk-report.
-# The join writes the 5_2_route.odb that the stock stage would.
+# The join writes the 5_2_route.odb that the stock stage would, with the
+# tree builder's non-default rule taken off, since the second pass routes
+# the trunks' neighbours at the LEF's spacing.
 export TRUNK_CLOCKS ?= clk_core hclk
+
+# Window in um round each trunk pin outside which the trunk pass closes M2
+# to M5; empty for none. On run 09's global route the router did not
+# converge with windows of 0.3 or 1.7 um, so the default is none.
+export TRUNK_PIN_WINDOW ?=
 
 trunk_route_run = ($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(KIEWA_FLOW_DIR)/trunk_route_$(1).tcl \
   -metrics $(LOG_DIR)/$(2).json) 2>&1 | tee $(abspath $(LOG_DIR)/$(2).log)

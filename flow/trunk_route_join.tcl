@@ -122,6 +122,21 @@ puts "Second pass: [entries $nets] nets, [entries $vias] new vias, $new_cells ne
 
 log_cmd read_def -floorplan_initialize $reduced_file
 
+# The second pass routed every other net round the held trunks at the LEF's
+# spacing, so the tree builder's non-default rule (double spacing on the
+# root nets) is kept among the trunks alone. It is taken off, so that the
+# database states the spacing that the wiring keeps, and a later router
+# (the timing ECO) does not report every neighbour of those nets: run 09e's
+# router stopped at 85 such violations.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Join: non-default rule taken off $ndr_nets nets"
+
 # Guides as global routing left them, for the later stages
 foreach net [$block getNets] {
   $net clearGuides

@@ -48,76 +48,85 @@ puts "Trunk pass: [llength $trunks] trunk nets routed, [llength $others] other n
 # The guides alone do not hold the router to M6 and M7 (run 08's global
 # route gave 2,620 exceptions on 242 trunk nets), and with its lowest
 # routing layer set to M6 it makes no vias below V6 and cannot reach the
-# pins. M2 to M5 are therefore covered with obstructions for this pass,
-# except in a window round each pin of a trunk net: the pin widened by
-# 0.3 um and rounded out to a 0.27 um grid, well inside the 2 um of pin
-# access. The obstructions are rows of grid cells, merged where rows repeat.
-set dbu [$block getDbUnitsPerMicron]
-set step [expr {round(0.27 * $dbu)}]
-set reach [expr {round(0.3 * $dbu)}]
-set die [$block getDieArea]
-set columns [expr {([$die dx] + $step - 1) / $step}]
-set rows [expr {([$die dy] + $step - 1) / $step}]
+# pins. With TRUNK_PIN_WINDOW set (in um), M2 to M5 are covered with
+# obstructions for this pass, except in a window round each pin of a trunk
+# net: the pin widened by TRUNK_PIN_WINDOW and rounded out to a 0.27 um
+# grid. The obstructions are rows of grid cells, merged where rows repeat.
+# On run 09's global route the router did not converge with them: with
+# windows of 0.3 um it had 256 violations after its second iteration, and
+# with 1.7 um (inside the 2 um of pin access that the trunk report allows)
+# 287 at 40% of that iteration, against 17 without obstructions. Both
+# trials were stopped, and the stage runs without obstructions by default.
+set obstructions {}
+if {[env_var_exists_and_non_empty TRUNK_PIN_WINDOW] && $::env(TRUNK_PIN_WINDOW) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round(0.27 * $dbu)}]
+  set reach [expr {round($::env(TRUNK_PIN_WINDOW) * $dbu)}]
+  set die [$block getDieArea]
+  set columns [expr {([$die dx] + $step - 1) / $step}]
+  set rows [expr {([$die dy] + $step - 1) / $step}]
 
-set windows [dict create]
-foreach net $trunks {
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    set left   [expr {max(0, ([$box xMin] - $reach - [$die xMin]) / $step)}]
-    set right  [expr {min($columns - 1, ([$box xMax] + $reach - [$die xMin]) / $step)}]
-    set bottom [expr {max(0, ([$box yMin] - $reach - [$die yMin]) / $step)}]
-    set top    [expr {min($rows - 1, ([$box yMax] + $reach - [$die yMin]) / $step)}]
-    for {set row $bottom} {$row <= $top} {incr row} {
-      dict lappend windows $row [list $left $right]
-    }
-  }
-}
-
-# Closed runs of each row, a run that goes on in the next row extended
-set closed {}
-set running [dict create]
-for {set row 0} {$row <= $rows} {incr row} {
-  set runs {}
-  if {$row < $rows} {
-    set column 0
-    if {[dict exists $windows $row]} {
-      foreach window [lsort -integer -index 0 [dict get $windows $row]] {
-        lassign $window left right
-        if {$left > $column} {
-          lappend runs [list $column [expr {$left - 1}]]
-        }
-        set column [expr {max($column, $right + 1)}]
+  set windows [dict create]
+  foreach net $trunks {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      set left   [expr {max(0, ([$box xMin] - $reach - [$die xMin]) / $step)}]
+      set right  [expr {min($columns - 1, ([$box xMax] + $reach - [$die xMin]) / $step)}]
+      set bottom [expr {max(0, ([$box yMin] - $reach - [$die yMin]) / $step)}]
+      set top    [expr {min($rows - 1, ([$box yMax] + $reach - [$die yMin]) / $step)}]
+      for {set row $bottom} {$row <= $top} {incr row} {
+        dict lappend windows $row [list $left $right]
       }
     }
-    if {$column < $columns} {
-      lappend runs [list $column [expr {$columns - 1}]]
-    }
   }
-  set next [dict create]
-  foreach run $runs {
-    dict set next $run [expr {[dict exists $running $run] ? [dict get $running $run] : $row}]
-  }
-  dict for {run first} $running {
-    if {![dict exists $next $run]} {
-      lappend closed [list {*}$run $first [expr {$row - 1}]]
-    }
-  }
-  set running $next
-}
 
-set tech [ord::get_db_tech]
-set obstructions {}
-foreach layer_name {M2 M3 M4 M5} {
-  set layer [$tech findLayer $layer_name]
-  foreach rect $closed {
-    lassign $rect left right bottom top
-    lappend obstructions [odb::dbObstruction_create $block $layer \
-      [expr {[$die xMin] + $left * $step}] [expr {[$die yMin] + $bottom * $step}] \
-      [expr {min([$die xMax], [$die xMin] + ($right + 1) * $step)}] \
-      [expr {min([$die yMax], [$die yMin] + ($top + 1) * $step)}]]
+  # Closed runs of each row, a run that goes on in the next row extended
+  set closed {}
+  set running [dict create]
+  for {set row 0} {$row <= $rows} {incr row} {
+    set runs {}
+    if {$row < $rows} {
+      set column 0
+      if {[dict exists $windows $row]} {
+        foreach window [lsort -integer -index 0 [dict get $windows $row]] {
+          lassign $window left right
+          if {$left > $column} {
+            lappend runs [list $column [expr {$left - 1}]]
+          }
+          set column [expr {max($column, $right + 1)}]
+        }
+      }
+      if {$column < $columns} {
+        lappend runs [list $column [expr {$columns - 1}]]
+      }
+    }
+    set next [dict create]
+    foreach run $runs {
+      dict set next $run [expr {[dict exists $running $run] ? [dict get $running $run] : $row}]
+    }
+    dict for {run first} $running {
+      if {![dict exists $next $run]} {
+        lappend closed [list {*}$run $first [expr {$row - 1}]]
+      }
+    }
+    set running $next
   }
+
+  set tech [ord::get_db_tech]
+  foreach layer_name {M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    foreach rect $closed {
+      lassign $rect left right bottom top
+      lappend obstructions [odb::dbObstruction_create $block $layer \
+        [expr {[$die xMin] + $left * $step}] [expr {[$die yMin] + $bottom * $step}] \
+        [expr {min([$die xMax], [$die xMin] + ($right + 1) * $step)}] \
+        [expr {min([$die yMax], [$die yMin] + ($top + 1) * $step)}]]
+    }
+  }
+  puts "Trunk pass: M2 to M5 closed by [llength $obstructions] obstructions outside the pin windows"
+} else {
+  puts "Trunk pass: no obstructions (TRUNK_PIN_WINDOW not set)"
 }
-puts "Trunk pass: M2 to M5 closed by [llength $obstructions] obstructions outside the pin windows"
 
 # ============================================================================
 # Route

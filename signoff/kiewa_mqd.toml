@@ -6,9 +6,10 @@ include = "signoff/kiewa_mqd.limits.toml"
 design  = "design.json"
 patience = 3
 
-# Flow variant signed off: base, or eco after the timing ECO
+# Flow variant signed off: eco, the timing ECO on the flow's routed
+# database (make signoff builds it), or base, the flow's own result
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/kiewa_mqd/base/1_2_yosys.v"
