@@ -32,6 +32,7 @@ unit:
 	tests/unit/run_quote_store.sh
 	tests/unit/run_frontend.sh
 	python3 tests/test_ref_model.py
+	python3 tests/scan/test_scan_source.py
 
 # Function checks of the sign-off command
 SIGNOFF_THREADS ?= 4

@@ -27,6 +27,19 @@ of a chain is clocked from the chain's own clock port. A chain that cannot be
 traced is still shifted, so that the simulation reports what reaches its
 ``scan_out``.
 
+The walk from an SE or CLK pin back to its port passes buffers, inverters
+and, for clocks, clock gates, and it ends at a port, at another cell, or at
+a net that it has already passed (a loop). Run 09's repair built buffer
+chains of more than 64 cells on ``scan_en``, which the walk's former limit
+of 64 stages reported as faults. ``tests/scan/test_scan_source.py``, run by
+``make unit``, gives the walk three netlists of ``tests/cases/scan_enable_tree``
+(written by ``make_cases.py`` there), each with one scan flop behind 80
+buffers: rooted at ``scan_en`` (``good.v``), rooted at ``test_mode``
+(``bad_source.v``) and closed in a loop (``bad_loop.v``). It passes when the
+walk returns ``scan_en``, ``test_mode`` and a loop. With the former 64-stage
+limit put back into a scratch copy of ``scan_netlist.py`` the test failed on
+``good.v`` and ``bad_source.v`` (status 1), as it must.
+
 1.2 Stimulus
 ------------
 
