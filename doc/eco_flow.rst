@@ -105,7 +105,7 @@ Variable                Default   Use
                                   or ``own``, the stage's own extraction
 ``ECO_BASE_VARIANT``    ``base``  Variant whose ``6_final.odb`` is repaired
 ``ECO_VARIANT``         ``eco``   Variant written
-``ECO_ROUTE_ATTEMPTS``  3         Detailed routing runs allowed, counting the first (section 6)
+``ECO_ROUTE_ATTEMPTS``  4         Detailed routing runs allowed, counting the first (section 6)
 ``ECO_SLEW_MARGIN``     5         Slew margin of the driver resizing and of ``repair_design``,
                                   in percent
 ``ECO_SETUP_MARGIN``    2         Setup margin of ``repair_timing``, in ps
@@ -241,6 +241,7 @@ FLW-0999      Nets left unrouted
 FLW-0989      Router violations after routing
 FLW-0987      Slew report unreadable, naming an unknown pin, or a cell
               without a LEF view
+FLW-0984      Router violation naming a net that is not in the database
 Tool message  Any other command error, for example DPL-0036 when a new cell
               finds no site
 Status 124    Session over ``ECO_TIME_LIMIT``
@@ -251,7 +252,18 @@ When the router leaves violations, the database is written as
 DRT-1231 (a pin without an access point) on a net that the repair did not
 touch, the wire of that net is removed as well and the routing is run
 again, up to ``ECO_ROUTE_ATTEMPTS`` runs in all. Each removal is logged as
-FLW-0998. Setup or hold endpoints that still fail after the repair do not
+FLW-0998. When the router ends with violations and runs are left, every
+signal net named in its marker report loses its wire as well, an
+incremental global route gives those nets new guides, and the routing is
+run again (FLW-0985). Clock, supply and special nets keep their wires;
+when the violations name only such nets, the stage stops retrying. On
+run 09 the two nets of the BUFx5 resized for slew (43 pins) ended with 13
+shorts and spacing violations against 8 other signal nets after 64
+iterations, which the router did not clear while it kept those nets'
+wires (record: run 09, section 5). The sequence of an incremental global
+route after a detailed route, wires removed and a second detailed route
+was run on the kit's ``gcd`` example of the flow scripts, where both
+routes ended with no violation; it has not yet run on this design. Setup or hold endpoints that still fail after the repair do not
 stop the stage. They are counted in FLW-0988 and judged by sign-off.
 
 7 Limits

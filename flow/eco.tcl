@@ -409,13 +409,71 @@ lappend route_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
 # The router can stop (DRT-1231) on a pin of a net that the ECO did not
 # touch, whose access a new neighbour has taken. That net's wire is removed
-# too and the routing run again.
+# too and the routing run again. The router can also end with violations
+# between a rerouted net and the wires of nets that it kept: on run 09 the
+# two nets of a driver resized for slew (43 pins) ended with 13 shorts and
+# spacing violations against 8 such nets after 64 iterations. The signal
+# nets named in the violations then lose their wires too, get new guides
+# from an incremental global route, and the routing is run again. Clock
+# nets keep their wires, since the trunks are routed apart (Kiewa-MQD
+# layout checks, section 5.4).
+proc eco_remove_wire {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return 0
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return 1
+}
+
+proc eco_violation_nets {block report} {
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 984 "Router violation names net $name, which is not in the database"
+    }
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
 set route_log [file join $::env(LOG_DIR) 6_0_eco_route.log]
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $route_log
   set failed [catch {log_cmd detailed_route {*}$route_args} message]
   utl::teeFileEnd
-  if {!$failed} break
+  if {!$failed} {
+    set drc_count [drt::detailed_route_num_drvs]
+    if {$drc_count == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} break
+    log_cmd global_route -start_incremental
+    set removed 0
+    set kept {}
+    foreach net [eco_violation_nets $block $drc_report] {
+      if {[eco_remove_wire $net]} {
+        incr removed
+      } else {
+        lappend kept [$net getName]
+      }
+    }
+    if {$removed == 0} {
+      utl::warn FLW 985 "Router violations only on nets that keep their wires ([join $kept {, }])"
+      log_cmd global_route -end_incremental
+      break
+    }
+    log_cmd global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion_$attempt.rpt
+    utl::warn FLW 985 "Routing again after $drc_count violations, without the wires of $removed nets named in them (kept: [llength $kept])"
+    continue
+  }
 
   set file [open $route_log r]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
