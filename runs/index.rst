@@ -22,6 +22,8 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 08b    01cad65   Clock tree, global route      +5.2    0.0     +8.2     0         .       .
 08c    c505f77   Detailed route to its end     .       .       .        .         0       .
 09     0bffc8f+  Clean checkout to sign-off    +2.6    0.0     -1.7     0         0       11,745
+09e    3307f10   Timing ECO on run 09, routed  +2.1    0.0     -2.1     .         85      .
+09f    473db90   Timing ECO on run 09, routed  +2.1    0.0     -2.1     .         13      .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -55,4 +57,9 @@ Run 09 is ``make signoff`` from a clean checkout of commit 0bffc8f, with the
 gate clones, the trunk-first route stage and the spare cells, routed to the
 router's end. Its route stage was run again from global routing at commit
 ad2b2e4 (marked 0bffc8f+), and its figures are read as run 08's are
-(record: run 09, gate clones, trunk-first routing and spares).
+(record: run 09, gate clones, trunk-first routing and spares). Runs 09e
+and 09f are ``make eco`` on run 09's routed database with sign-off's
+parasitics, in run 09's clone with the ECO script of the commit named. They
+give the ECO's own reading of the sign-off parasitics before its repair
+and the router's violations at its end; neither wrote a database (record:
+run 09, sections 5 and 5.1).

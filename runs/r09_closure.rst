@@ -244,12 +244,64 @@ the rule was broken unseen in run 09 and the ECO's router cannot mend it
 around fixed trunks. The second pass must keep the trunks' rule, or the
 trunks must lose it before they are routed, before the ECO can run.
 
+5.1 Second timing ECO (run 09f)
+-------------------------------
+
+The ECO of commit 473db90 was run on the same database, its ``eco.tcl``
+copied into run 09's clone, with the SS and FF parasitics that the
+sign-off command's parasitics check alone wrote on run 09's database (402
+s). The stage took the non-default rule off the 10 root nets and resized
+the drivers of the pins over 152 ps at SS from the extracted slews before
+any other repair::
+
+  Non-default rule taken off 10 nets
+  Slew round 1: 11 pins over 95% of the limit, 2 drivers
+  Slew round 2: 9 pins over 95% of the limit, 2 drivers
+  Slew round 3: 3 pins over 95% of the limit, 1 drivers
+    place29931 now BUFx10_ASAP7_75t_L
+    place31337 now BUFx4f_ASAP7_75t_L
+  [INFO FLW-0986] Slew: 2 drivers resized up
+
+Its timing then read no slew violation and the same setup (+2.1 ps).
+``repair_timing`` found no setup miss and inserted 1 hold buffer, so the
+ECO made 1 cell and resized 2, and took the wires off 6 nets. The router
+read 24 violations after its first iteration and then stopped with
+DRT-1231 on ``spare_29_0/D``, as in run 09e, and was started again without
+that tie net's wire. The second run went from 40 violations to 13 and held
+13 through its 64 iterations, so no ECO database was written. The 13
+are 8 shorts, 3 end-of-line keep-outs and 2 cut spacings, every one between
+the two nets of the resized BUFx5 (``net29930``, 26 loads, and its input
+``net29931``, 16 loads) and 8 signal nets whose wires the router kept. No
+violation involves a clock net, so taking the rule off cleared the
+violations of run 09e. The stage now removes the wires of the signal nets
+named in the violations and routes again after an incremental global
+route (Kiewa-MQD timing ECO, section 6); that has not run on run 09.
+
+5.2 Trunk pass with obstructions
+--------------------------------
+
+The trunk pass with M2 to M5 closed outside windows round the trunk pins
+was run from run 09's global route in a work folder of its own, twice, on
+8 threads. Neither converged, and both were stopped in the router's
+second iteration:
+
+========================  =========================  ==========================
+Trunk pass                After the first iteration  In the second iteration
+========================  =========================  ==========================
+No obstructions (run 09)  438                        17 at its end
+Windows of 0.3 um         497                        256 at 70%
+Windows of 1.7 um         445                        287 at 40%
+========================  =========================  ==========================
+
+The route stage therefore runs without obstructions (``TRUNK_PIN_WINDOW``
+empty).
+
 6 Not run or not checked
 ========================
 
-The ECO of section 5 wrote no database and was not signed off. The skew
+The ECOs of section 5 wrote no database and were not signed off. The skew
 check's mean insertion delay line was added after run 09's clone was made, so section 1 gives the earliest and latest clock pins from the
 skew check and the mean arrival from the sign-off command, which differ in
 what they count. The hand-off views of run 09 were built with the view
 scripts of the clone. The hold repair was not moved to global routing, and
-the trunk pass with obstructions has not yet run to its end.
+the trunk pass with obstructions did not run to its end (section 5.2).
