@@ -54,7 +54,8 @@ ci: bench unit xprop xprop-bad trunk-report-bad place signoff-early check-floorp
 # The hand-off views, the sign-off command and every own check run,
 # whatever the others give; the target fails if any of them failed. The
 # views come first, since sign-off compares the committed LEF and Liberty
-# files with the ones just built.
+# files with the ones just built, and the SDC check follows sign-off,
+# whose slack it must match.
 OWN_CHECKS := check-outline check-skew check-slvt trunk-report scan-shift scan-shift-bad \
               check-outline-bad check-skew-bad check-slvt-bad \
               xprop xprop-bad trunk-report-bad
@@ -63,6 +64,7 @@ signoff: $(SIGNOFF_STAGE)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory views-sdc-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

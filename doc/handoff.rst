@@ -52,8 +52,9 @@ in ``flow/views.mk`` and are given below.
 =====================  ===============================================================
 Target                 Result
 =====================  ===============================================================
-``views``              Every view and every check below, then a check that all 14
-                       files are present
+``views``              Every view and every check below but ``views-sdc-check``, then
+                       a check that all 14 files are present
+``views-all``          ``views``, then ``views-sdc-check``
 ``views-kit``          Run-time copies of the kit's sequential libraries (section 4.1)
 ``views-gds``          ``kiewa_mqd.gds``, then the stream check (section 3.3)
 ``views-lef``          ``kiewa_mqd.lef``, then the abstract check (section 3.3)
@@ -63,7 +64,8 @@ Target                 Result
 ``views-netlist``      ``kiewa_mqd.v``, ``kiewa_mqd_phys.v``
 ``views-spef``         ``kiewa_mqd_all_corners.spef``
 ``views-sdc``          ``kiewa_mqd_func.sdc``, ``kiewa_mqd_shift.sdc``
-``views-sdc-check``    Both SDCs against the sign-off slack at SS and FF (section 6.3)
+``views-sdc-check``    Both SDCs against the sign-off slack at SS and FF (section 6.3),
+                       which ``make signoff`` runs after the sign-off command
 ``views-trunk``        ``kiewa_mqd_trunk.rpt``
 ``views-check``        Lists the views already built, and fails on any that is absent
 ``views-commit``       Copies the LEF and the Liberty files to ``views/`` (section 9)
@@ -85,7 +87,7 @@ example to build the views of another run.
 =========================  =======================================  ===================================
 Variable                   Default                                  Use
 =========================  =======================================  ===================================
-``VIEWS_RESULTS``          ``$(FLOW_RESULTS)``                      Folder of the final stage results
+``VIEWS_RESULTS``          Results of ``SIGNOFF_VARIANT``           Folder of the final stage results
 ``VIEWS_SIGNOFF_REPORT``   ``build/signoff/full/report.json``       Sign-off report of the same run
 ``VIEWS_DIR``              ``build/views``                          Views
 ``VIEWS_WORK``             ``build/views_work``                     Logs, reports and kit copies

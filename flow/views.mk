@@ -112,15 +112,19 @@ views_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]
 # Targets
 # ============================================================================
 
-.PHONY: views views-inputs views-kit views-check views-gds views-lef views-lib views-arcs \
+.PHONY: views views-all views-inputs views-kit views-check views-gds views-lef views-lib views-arcs \
         views-netlist views-spef views-sdc views-sdc-check views-trunk views-commit views-check-bad
 
 VIEWS_ALL_OUT := $(VIEWS_GDS_OUT) $(VIEWS_LEF_OUT) $(VIEWS_LIB_OUT) $(VIEWS_NETLIST_OUT) \
                  $(VIEWS_SPEF_OUT) $(VIEWS_SDC_OUT) $(VIEWS_TRUNK_OUT)
 
-views: views-gds views-lef views-lib views-arcs views-netlist views-spef views-sdc views-sdc-check views-trunk
+# The SDC check needs sign-off's slack of the same database, so make signoff
+# runs it after the sign-off command; views-all runs it from an earlier one
+views: views-gds views-lef views-lib views-arcs views-netlist views-spef views-sdc views-trunk
 	@set -e; $(call views_need,$(VIEWS_ALL_OUT)); \
 	echo "views: $(words $(VIEWS_ALL_OUT)) files in $(VIEWS_DIR)"
+
+views-all: views views-sdc-check
 
 # Every view needs the whole final stage, so that no view comes from a stage
 # that stopped part way
