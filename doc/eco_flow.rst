@@ -21,9 +21,10 @@ makes the repair in the following order.
    the repair is reported.
 2. Filler and decap cells are removed, and the non-default rule is taken
    off every net that has one (section 5).
-3. The drivers of pins over the slew limit less the margin are resized up
-   within their family while the timing reads the given parasitics
-   (section 5). An incremental global route is then opened.
+3. With ``ECO_SLEW_RESIZE=1``, the drivers of pins over the slew limit
+   less the margin are resized up within their family while the timing
+   reads the given parasitics (section 5). An incremental global route is
+   then opened.
 4. ``repair_design`` mends slew and capacitance. ``repair_timing`` then
    mends setup, and after it hold, at SS and FF together.
 5. The cells that the repair left as they were are locked, so that only
@@ -108,6 +109,8 @@ Variable                Default   Use
 ``ECO_ROUTE_ATTEMPTS``  4         Detailed routing runs allowed, counting the first (section 6)
 ``ECO_SLEW_MARGIN``     5         Slew margin of the driver resizing and of ``repair_design``,
                                   in percent
+``ECO_SLEW_RESIZE``     0         1 resizes the drivers of slew misses from the extracted slews
+                                  (section 5)
 ``ECO_SETUP_MARGIN``    2         Setup margin of ``repair_timing``, in ps
 ``ECO_HOLD_MARGIN``     3         Hold margin of ``repair_timing``, in ps
 ``ECO_TIME_LIMIT``      3h        Time limit of each of the two sessions of the flow scripts
@@ -187,7 +190,16 @@ over 30 x 22 um and a BUFx3 driving a net 87 um long. On that database, in
 a session that read sign-off's SS parasitics, the step resized the BUFx5
 to BUFx10 and the BUFx3 to BUFx4f in three rounds, and the worst slew at SS
 fell from 171.8 ps to 151.6 ps. FLW-0986 gives the number of drivers
-resized.
+resized. The step is off by default. On run 09 (run 09f) and run 10 the
+router could not route the two nets of the resized BUFx5 (43 pins): it
+left 13 violations between them and 8 other signal nets, at the same
+places after all 10 nets lost their wires and were routed again, which
+points at the access points of neighbouring pins rather than at
+congestion. Threshold-voltage swaps, which keep every wire, were read in a
+timing session on run 09's database with sign-off's SS parasitics: the
+BUFx5 and its driver in SLVT left 4 pins over the limit (worst 163.8 ps),
+and the large load of the net in RVT as well left 3 (162.5 ps) and made
+setup fail by 7.7 ps.
 
 The route stage routes the neighbours of the trunk nets at the LEF's
 spacing, since its second pass holds the trunks as special wires

@@ -10,6 +10,10 @@ ECO_ROUTE_ATTEMPTS ?= 4
 
 # Margins of the ECO's repairs: slew in percent, setup and hold in ps
 ECO_SLEW_MARGIN    ?= 5
+
+# Drivers of slew misses resized up from the extracted slews (1) or not (0).
+# Off: the router could not route the resized driver's nets on run 10.
+ECO_SLEW_RESIZE    ?= 0
 ECO_SETUP_MARGIN   ?= 2
 ECO_HOLD_MARGIN    ?= 3
 
@@ -42,7 +46,8 @@ ECO_OUTPUTS        := $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
 ECO_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT) ECO_SDC=$(ECO_SDC) \
                 ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
                 ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-                ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+                ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+                ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE)
 ECO_ORFS     := timeout --kill-after=60 $(ECO_TIME_LIMIT) $(FLOW_ORFS) $(ECO_SETTINGS)
 
 # ============================================================================

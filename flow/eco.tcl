@@ -310,9 +310,14 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [eco_net_pins $net]
 }
 
-# Slew read from the parasitics given, before the resizer's estimates
-eco_slew_drivers $::env(ECO_SLEW_MARGIN) 3
-set mid [eco_figures "After the slew resizing, $parasitics"]
+# Slew read from the parasitics given, before the resizer's estimates. Off
+# by default: on run 09 and run 10 the router left 13 violations on the two
+# nets of the resized BUFx5, the same 13 after those nets and the 8 nets
+# beside them were routed again.
+if {$::env(ECO_SLEW_RESIZE)} {
+  eco_slew_drivers $::env(ECO_SLEW_MARGIN) 3
+  eco_figures "After the slew resizing, $parasitics"
+}
 
 log_cmd global_route -start_incremental
 
