@@ -14,6 +14,10 @@ ECO_SLEW_MARGIN    ?= 5
 # Drivers of slew misses resized up from the extracted slews (1) or not (0).
 # Off: the router could not route the resized driver's nets on run 10.
 ECO_SLEW_RESIZE    ?= 0
+
+# repair_design on placement estimates (1) or not (0). Off: its 2 buffers on
+# run 10's slew nets left 19 router violations on those nets.
+ECO_REPAIR_DESIGN  ?= 0
 ECO_SETUP_MARGIN   ?= 2
 ECO_HOLD_MARGIN    ?= 3
 
@@ -47,7 +51,7 @@ ECO_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT)
                 ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
                 ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
                 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-                ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE)
+                ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
 ECO_ORFS     := timeout --kill-after=60 $(ECO_TIME_LIMIT) $(FLOW_ORFS) $(ECO_SETTINGS)
 
 # ============================================================================

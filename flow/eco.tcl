@@ -334,7 +334,12 @@ est::set_parasitics_src placement
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_design_helper
+# Off by default: every slew repair of run 10's ECO (2 buffers from
+# repair_design, or the drivers resized) rerouted the two nets over the
+# limit, and the router could not route them clean
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design_helper
+}
 repair_timing_helper -setup
 
 # The kit's hold buffers are barred by the platform's *xp* pattern, so they
