@@ -25,8 +25,9 @@ makes the repair in the following order.
    less the margin are resized up within their family while the timing
    reads the given parasitics (section 5). An incremental global route is
    then opened.
-4. ``repair_design`` mends slew and capacitance. ``repair_timing`` then
-   mends setup, and after it hold, at SS and FF together.
+4. With ``ECO_REPAIR_DESIGN=1``, ``repair_design`` mends slew and
+   capacitance. ``repair_timing`` then mends setup, and after it hold, at
+   SS and FF together.
 5. The cells that the repair left as they were are locked, so that only
    new and changed cells are legalized, and are unlocked afterwards.
 6. The wires of the nets whose pins were added, removed, moved or reshaped
@@ -111,6 +112,7 @@ Variable                Default   Use
                                   in percent
 ``ECO_SLEW_RESIZE``     0         1 resizes the drivers of slew misses from the extracted slews
                                   (section 5)
+``ECO_REPAIR_DESIGN``   0         1 runs ``repair_design`` on placement estimates (section 5)
 ``ECO_SETUP_MARGIN``    2         Setup margin of ``repair_timing``, in ps
 ``ECO_HOLD_MARGIN``     3         Hold margin of ``repair_timing``, in ps
 ``ECO_TIME_LIMIT``      3h        Time limit of each of the two sessions of the flow scripts
@@ -200,6 +202,13 @@ timing session on run 09's database with sign-off's SS parasitics: the
 BUFx5 and its driver in SLVT left 4 pins over the limit (worst 163.8 ps),
 and the large load of the net in RVT as well left 3 (162.5 ps) and made
 setup fail by 7.7 ps.
+
+``repair_design`` is off by default as well. On run 10 it inserted 2
+buffers, one on each of the two nets over the limit (the BUFx5's output
+net and the 87 um net of the BUFx3), and the router ended with 19
+violations, every one on those nets or the buffers' new nets. With both
+slew repairs off, the stage mends hold and setup alone, and the slew
+misses stay with sign-off.
 
 The route stage routes the neighbours of the trunk nets at the LEF's
 spacing, since its second pass holds the trunks as special wires
