@@ -87,16 +87,17 @@ measure of the length.
 1.4 Results
 -----------
 
-The final netlist of run 07 (``6_final.v``) passes: its 8 chains flush all
-10,977 scan flops, and the four DFFASRHQNx1 flops of the reset synchronizers
-are the only flops outside scan. The sign-off gatesim check of run 07 also
-passes, 24 of 24 bench runs on the synthesized and the final netlists.
+The netlist of run 10's timing ECO (``6_final.v`` of variant ``eco``)
+passes: its 8 chains flush all 10,965 scan flops. The 16 DFFASRHQNx1 flops
+outside scan are the four asynchronous stages of the reset synchronizers
+and 12 flops of the AHB slave that take ``hresetn`` directly since the
+DR-19 fix, because the kit has no scan flop with an asynchronous reset.
+Those 12 flops are therefore not tested by scan. The sign-off gatesim check
+of run 10 also passes, 24 of 24 bench runs on the synthesized and the final
+netlists.
 
-The chains are given in the following table. The lengths were measured on
-the placed netlist (``3_place``) and on the netlist after clock tree
-synthesis (``4_cts``) when the simulation was added (commit 13a079b), and
-both passed. Chains 0 to 6 are equal cuts of the 10,673 ``clk_core`` flops.
-The record of run 07 gives only the total, which is the same.
+The chains of run 10 are given in the following table. Chains 0 to 6 are
+equal cuts of the ``clk_core`` flops.
 
 =====  ==========  =====  ========  ==========
 Chain  Clock       Flops  Inverts   Result
@@ -108,13 +109,14 @@ Chain  Clock       Flops  Inverts   Result
 4      clk_core    1,525  yes       Pass
 5      clk_core    1,525  yes       Pass
 6      clk_core    1,523  yes       Pass
-7      hclk        304    no        Pass
+7      hclk        292    no        Pass
 =====  ==========  =====  ========  ==========
 
-The netlist trace of the passing runs puts every scan flop on one chain and
-finds the SE pins of all scan flops and all 99 clock gates driven from
-``scan_en``. A run takes 1,525 + 104 = 1,629 ``clk_core`` cycles and
-304 + 112 = 416 ``hclk`` cycles.
+The netlist trace puts every scan flop on one chain and finds the SE pins
+of all 10,965 scan flops and all 842 clock gates driven from ``scan_en``::
+
+  SE on scan_en: 10965 of 10965 flops, 842 of 842 clock gates
+  SCAN SHIFT PASS: 8 chains, 10965 flops, 1629 clk_core and 404 hclk shift cycles
 
 2 Four-state reset
 ==================

@@ -24,6 +24,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 09     0bffc8f+  Clean checkout to sign-off    +2.6    0.0     -1.7     0         0       11,745
 09e    3307f10   Timing ECO on run 09, routed  +2.1    0.0     -2.1     .         85      .
 09f    473db90   Timing ECO on run 09, routed  +2.1    0.0     -2.1     .         13      .
+10     473db90+  Clean checkout, ECO, release  +2.3    0.0     +6.1     0         0       11,745
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -62,4 +63,9 @@ and 09f are ``make eco`` on run 09's routed database with sign-off's
 parasitics, in run 09's clone with the ECO script of the commit named. They
 give the ECO's own reading of the sign-off parasitics before its repair
 and the router's violations at its end; neither wrote a database (record:
-run 09, sections 5 and 5.1).
+run 09, sections 5 and 5.1). Run 10 is ``make signoff`` from a clean
+checkout of commit 473db90 to the final stage, then the timing ECO at
+commit 109b33e, the views, the sign-off with ``--record`` and the release
+run in the same checkout (marked 473db90+). Its figures are the sign-off
+figures of the ECO's database, read as run 08's are (record: run 10,
+timing ECO in the chain and release 1.0).
