@@ -96,7 +96,7 @@ Variable                   Default                                  Use
 =========================  =======================================  ===================================
 
 The sessions run one after another, so ``make views`` uses at most
-``VIEWS_THREADS`` threads. It took 22 minutes on run 08, most of it in the
+``VIEWS_THREADS`` threads. It took 19 minutes on run 10, most of it in the
 three model sessions.
 
 3 Layout
@@ -151,7 +151,7 @@ M9                        No obstruction, since every M9 shape is a supply pin
 ========================  ===================================================================
 
 Within the strips the router's wires, via landings and patches reach in
-from the core in 211 places on run 08, some of them jogs of other nets
+from the core in 214 places on run 10, some of them jogs of other nets
 along the edge. The Tcl binding of the wire decoder cannot read the
 router's patches, so each piece is blocked across the whole depth of the
 strip, which covers a patch on the same track.
@@ -283,8 +283,8 @@ takes one setting after its own derates:
     }
 
 Without it the top's cell derate is applied to the model's clock-to-output
-arcs a second time, which on run 08 made the latest arcs of the ports shown
-in the comparison up to 68 ps later and the earliest up to 27 ps earlier at
+arcs a second time, which on run 10 made the latest arcs of the ports shown
+in the comparison up to 48 ps later and the earliest up to 19 ps earlier at
 SS (section 4.4). The setup and hold arcs are checks, which a cell delay
 derate leaves alone.
 
@@ -304,16 +304,16 @@ missing from the model. The ports left out of the model (section 4.2) are
 named in the report. A third session times two copies of the model stacked
 north to south, the lower copy's ``pt_in`` on the upper copy's ``pt_out``
 with one clock at both, and adds the worst setup and hold slack of that
-pass-through path to the report. The results of run 08 at SS are given
+pass-through path to the report. The results of run 10 at SS are given
 below.
 
 ===========================  ===========  ===========  ==============  ================
 Arc                          Arcs         Largest +ps  Largest -ps     Graded twice
 ===========================  ===========  ===========  ==============  ================
-Setup                        1,000        +0.7         -0.6            unchanged
-Hold                         1,000        +0.3         -0.7            unchanged
-Clock to output, latest      1,450        +0.2         -0.7            up to 68 ps later
-Clock to output, earliest    1,450        +0.2         -0.6            up to 27 ps earlier
+Setup                        1,000        +0.4         -0.6            unchanged
+Hold                         1,000        +0.5         -0.4            unchanged
+Clock to output, latest      1,450        +0.1         -0.3            up to 48 ps later
+Clock to output, earliest    1,450        +0.1         -0.3            up to 19 ps earlier
 ===========================  ===========  ===========  ==============  ================
 
 5 Parasitics
@@ -436,36 +436,49 @@ Check                    Spoiled view                                        Ite
 =========
 
 The views were last built by ``make views`` from the routed database of
-run 08, the full pass from a clean checkout, with the sign-off report of
-the same run. Every view and every check passed but the trunk report, which
-fails its check (1,806 exceptions on 6,652 trunk nets) and is left out, so
-``make views`` ended with a failure, as it must while a check fails. The
-results of the checks are given below.
+run 10's timing ECO (flow variant ``eco``). Every view and every check
+passed but the trunk report, which fails its check (444 exceptions on 1,521
+trunk nets) and is left out, so ``make views`` ended with a failure, as it
+must while a check fails. ``make views-commit`` then copied the LEF and the
+six Liberty files to ``views/``, where they were committed, and the
+sign-off run of run 10 found them equal to those in ``build/views``
+(``rebuilt``, 7 of 7 items). A later ``make views-sdc-check`` deleted and
+began to write the SDCs again and was stopped in that step, so both SDCs
+were written once more by ``make views-sdc``, and the trunk step was
+repeated by ``make views-trunk``, which failed as before.
+``make views-check`` then found every view present but the trunk report.
+The results of the checks are given below.
 
 ========================  ===================================================================
-Check                     Run 08
+Check                     Run 10
 ========================  ===================================================================
 Abstract                  1,233 ports equal to the database's, 21,706 M8 supply shapes
                           pinned or obstructed, 288 pass-through bits at one x, every pin
                           on the plan
 Stream                    1,707 pin shapes drawn, no metal outside pins and obstructions,
                           the three SRAM cells empty
-Models, SS                Setup -0.6 to +0.7 ps, hold -0.7 to +0.3 ps, clock to output
-                          -0.7 to +0.2 ps against the block, over 1,000 input and 1,450
+Models, SS                Setup -0.6 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
+                          -0.3 to +0.1 ps against the block, over 1,000 input and 1,450
                           output arcs
-Models, FF                Setup -0.5 to +0.7 ps, hold -0.7 to +0.4 ps, clock to output
-                          -0.6 to +0.1 ps against the block
-Stacked copies            Pass-through slack 647.5 ps setup and 99.5 ps hold at SS,
-                          900.6 ps and 56.2 ps at FF
-SDC ``func``              Setup -4.125 ps at SS against sign-off's -4.675 ps, hold
-                          -1.842 ps at FF against -1.842 ps, at most 0.550 ps apart
-SDC ``shift``             Setup 735.179 ps at SS against 734.629 ps, hold -1.842 ps at FF
-                          against -1.842 ps, at most 0.550 ps apart
-Bad cases                 Each of the three checks failed on its spoiled views
-Trunk report              Failed, with 1,806 exceptions on 6,652 trunk nets
+Models, FF                Setup -0.7 to +0.5 ps, hold -0.6 to +0.6 ps, clock to output
+                          -0.4 to +0.1 ps against the block
+Stacked copies            Pass-through slack 678.8 ps setup and 102.5 ps hold at SS,
+                          943.9 ps and 56.8 ps at FF
+Netlist                   ``kiewa_mqd.v`` equal to ``6_final.v`` of the ``eco`` variant
+SDC ``func``              Written with 9 exceptions from their sources, not yet compared
+                          with sign-off. On run 08: setup -4.125 ps at SS against
+                          sign-off's -4.675 ps, hold -1.842 ps at FF against -1.842 ps, at
+                          most 0.550 ps apart
+SDC ``shift``             Written with 9 exceptions from their sources, not yet compared
+                          with sign-off. On run 08: setup 735.179 ps at SS against
+                          734.629 ps, hold -1.842 ps at FF against -1.842 ps, at most
+                          0.550 ps apart
+Bad cases                 Not run on run 10. On run 08 each of the three checks failed on
+                          its spoiled views
+Trunk report              Failed, with 444 exceptions on 1,521 trunk nets
 ========================  ===================================================================
 
-Run 08's detailed routing was stopped with 3,178 router violations open, so
-the views describe a block that is neither routed clean nor signed off
-(Kiewa-MQD run log, run 08). The final views will be built from the
-database of the closure run.
+Run 10's timing ECO was routed to 0 router violations, but the block is
+not signed off, because slew at SS exceeds 160 ps on 9 pins (worst
+171.8 ps) and the trunk report finds 444 exceptions. The final views will
+be built from the database of the run that signs off.
