@@ -12,12 +12,15 @@ east edge, and passes the 288-bit execution-report bus from its north edge
 to its south edge, so that copies stacked north to south form one bus. The
 views are described in Kiewa-MQD hand-off views.
 
-Every figure below is from run 08, the full pass from a clean checkout, and
-is marked with the check or view that gave it. Run 08's detailed routing
-was stopped with router violations open and the block is not signed off,
-so the figures will be replaced by those of the closure run. The functional
-clock is ``clk_core`` at 805.66 MHz (1,241.2 ps), and the timing figures
-carry the long-life grade.
+Every figure below is from run 10, the routed database of the timing ECO
+(flow variant ``eco``) from which the views were built, and is marked with
+the check or view that gave it. A figure that run 10 did not measure is
+that of run 08 and is marked so. Run 10 was routed to 0 router violations,
+but the block is not signed off, because slew at SS exceeds 160 ps on 9
+pins and the trunk report finds 444 exceptions. The figures will therefore
+be replaced by those of the run that signs off. The functional clock is
+``clk_core`` at 805.66 MHz (1,241.2 ps), and the timing figures carry the
+long-life grade.
 
 2 Placement
 ===========
@@ -31,7 +34,7 @@ section 13). Its figures are given in the following table.
 ==========================  ==============================  ==========================
 Item                        Value                           Source
 ==========================  ==============================  ==========================
-Outline (LEF size)          208.738 x 229.412 um            Abstract, run 08
+Outline (LEF size)          208.738 x 229.412 um            Abstract, run 10
 Core                        206.712 x 227.070 um, from      Sign-off report, run 08
                             (1.026, 1.080) um
 Ring between core and edge  1.026 um west, 1.000 um east,   Sign-off report, run 08
@@ -59,7 +62,7 @@ holds no cells, but the router's wires run in it on M2 to M6, some within
 except 0.24 um strips along the edges that carry pins on that layer, where
 the top reaches the pins from outside, and blocks every piece of wiring that
 reaches into those strips. The stream check found no metal of the block
-outside the abstract's pins and obstructions (run 08), so the top's own
+outside the abstract's pins and obstructions (run 10), so the top's own
 spacing to the abstract keeps it clear of the block. M8 is blocked under
 the M9 straps. Top routing on M8 and M9 may cross the block elsewhere,
 clear of the supply pins.
@@ -110,15 +113,15 @@ bus by 2n cycles.
 Bit ``i`` of ``pt_in`` and bit ``i`` of ``pt_out`` lie at the same x, so that
 the bits of abutted copies meet. The abstract check compared the x range of
 all 288 pairs, in the abstract and in the routed database, and found them
-equal (run 08). The pass-through path between two abutted copies, timed on
+equal (run 10). The pass-through path between two abutted copies, timed on
 the models with both clock pins reaching the edge at once, is given in the
 following table.
 
 ======  ==========  ==========  =======================================
 Corner  Setup (ps)  Hold (ps)   Source
 ======  ==========  ==========  =======================================
-SS      647.5       99.5        Two copies on the models, run 08
-FF      900.6       56.2        Two copies on the models, run 08
+SS      678.8       102.5       Two copies on the models, run 10
+FF      943.9       56.8        Two copies on the models, run 10
 ======  ==========  ==========  =======================================
 
 The figures take the mode's uncertainty (37 ps for setup, 8 ps for hold)
@@ -188,18 +191,17 @@ early derate on the earliest figure and its late derate on the latest.
 =========  ======  =============  =============  ===========================
 Clock      Corner  Earliest (ps)  Latest (ps)    Source
 =========  ======  =============  =============  ===========================
-clk_core   SS      371.8          543.2          Model ``kiewa_mqd_ss.lib``,
-                                                 run 08
-clk_core   FF      225.2          376.5          Model ``kiewa_mqd_ff.lib``,
-                                                 run 08
-hclk       SS      135.8          177.3          Model, run 08
-hclk       FF      82.7           107.2          Model, run 08
+clk_core   SS      240.4          339.6          Model ``kiewa_mqd_ss.lib``,
+                                                 run 10
+clk_core   FF      153.8          213.5          Model ``kiewa_mqd_ff.lib``,
+                                                 run 10
+hclk       SS      111.9          160.6          Model, run 10
+hclk       FF      67.0           99.8           Model, run 10
 =========  ======  =============  =============  ===========================
 
-The latest ``clk_core`` figures are the clock pins of SRAM banks 6 and 7 of
-the quote store, which run 08's tree left behind one balance buffer
-(Kiewa-MQD run log, run 08). The models give the figures at slews of 10 to
-90 ps.
+On run 10 the latest ``clk_core`` arrival is at a register and not at an
+SRAM clock pin, at SS and at FF (``make check-skew`` on run 10). The models
+give the figures at slews of 10 to 90 ps.
 
 4.2 Mean arrival
 ----------------
@@ -248,9 +250,9 @@ Ports                              Clock      func (ps)     shift (ps)
 
 The hand-off SDC states each budget as a ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at SS and FF together. On run 08 these are
-``u_apply.g_lane[1].q2_ask_size[7]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_ahb_slave.phase[3]$_DFF_P_/CLK`` for ``hclk``. The drivers and
+nearest the mean arrival at SS and FF together. On run 10 these are
+``u_apply.g_lane[0].q2_opening$_DFF_P_/CLK`` for ``clk_core`` and
+``u_ahb_slave.write_high[16]$_DFF_P_/CLK`` for ``hclk``. The drivers and
 loads stand as ``set_driving_cell`` and ``set_load``. A top that times the
 block through its models needs no budget, since it times its own paths to
 the model's pins, whose arcs already count from the clock pin.
@@ -322,20 +324,21 @@ mass-quote delta decoder, section 7.2).
 7 Scan
 ======
 
-Every flop except the four asynchronous stages of the reset synchronizers
-is on one of eight chains. Both clocks shift at 100 MHz (10 ns) in mode
-``shift``, with ``scan_en`` high. The chains are given in the following
-table.
+Every flop is on one of eight chains except 16 with an asynchronous reset,
+which are the four asynchronous stages of the reset synchronizers and the
+12 flops of the AHB slave and crossing that take ``hresetn`` directly
+(section 6.3). Both clocks shift at 100 MHz (10 ns) in mode ``shift``, with
+``scan_en`` high. The chains are given in the following table.
 
 =======  ==============  ===============  ========  =========  =====================
 Chain    Input           Output           Clock     Flops      Polarity
 =======  ==============  ===============  ========  =========  =====================
 0 to 5   ``scan_in[c]``  ``scan_out[c]``  clk_core  1,525      Inverted
 6        ``scan_in[6]``  ``scan_out[6]``  clk_core  1,523      Inverted
-7        ``scan_in[7]``  ``scan_out[7]``  hclk      304        Not inverted
+7        ``scan_in[7]``  ``scan_out[7]``  hclk      292        Not inverted
 =======  ==============  ===============  ========  =========  =====================
 
-The lengths and polarities are those of the scan-shift simulation of run 08
+The lengths and polarities are those of the scan-shift simulation of run 10
 (Kiewa-MQD scan and reset simulations, section 1). ``scan_en`` is the scan
 enable of every scan flop and the test enable of every clock gate. In mode
 ``func`` it must be held low. In mode ``shift`` it is a ``clk_core`` input
