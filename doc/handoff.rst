@@ -466,13 +466,13 @@ Stacked copies            Pass-through slack 678.8 ps setup and 102.5 ps hold at
                           943.9 ps and 56.8 ps at FF
 Netlist                   ``kiewa_mqd.v`` equal to ``6_final.v`` of the ``eco`` variant
 SDC ``func``              Written with 9 exceptions from their sources, not yet compared
-                          with sign-off. On run 08: setup -4.125 ps at SS against
-                          sign-off's -4.675 ps, hold -1.842 ps at FF against -1.842 ps, at
-                          most 0.550 ps apart
+                          with sign-off. On run 08 the check read setup -4.125 ps at SS
+                          against sign-off's -4.675 ps and hold -1.842 ps at FF against
+                          -1.842 ps, at most 0.550 ps apart
 SDC ``shift``             Written with 9 exceptions from their sources, not yet compared
-                          with sign-off. On run 08: setup 735.179 ps at SS against
-                          734.629 ps, hold -1.842 ps at FF against -1.842 ps, at most
-                          0.550 ps apart
+                          with sign-off. On run 08 the check read setup 735.179 ps at SS
+                          against 734.629 ps and hold -1.842 ps at FF against -1.842 ps,
+                          at most 0.550 ps apart
 Bad cases                 Not run on run 10. On run 08 each of the three checks failed on
                           its spoiled views
 Trunk report              Failed, with 444 exceptions on 1,521 trunk nets

@@ -35,8 +35,8 @@ section 13). Its figures are given in the following table.
 Item                        Value                           Source
 ==========================  ==============================  ==========================
 Outline (LEF size)          208.738 x 229.412 um            Abstract, run 10
-Core                        206.712 x 227.070 um, from      Sign-off report, run 08
-                            (1.026, 1.080) um
+Core                        206.712 x 227.070 um, from      Sign-off report, run 10,
+                            (1.026, 1.080) um               origin of run 08
 Ring between core and edge  1.026 um west, 1.000 um east,   Sign-off report, run 08
                             1.080 um south, 1.262 um north
 Orientations                R0 and MY                       Pin plan
@@ -166,15 +166,15 @@ drops of the two levels add, are given in the following table.
 ================================  ================  ================  ==========================
 Item                              VDD               VSS               Source
 ================================  ================  ================  ==========================
-Power, workload, TT, mode func    67.3 mW                             Sign-off power, run 08
-Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 08
-Block drop                        0.77% (5.37 mV)   0.75% (5.25 mV)   Sign-off ir, run 08
-Left to the top                   1.73%             1.75%             2.5% less the block drop
+Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 10
+Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 10
+Block drop                        0.69% (4.82 mV)   0.64% (4.45 mV)   Sign-off ir, run 10
+Left to the top                   1.81%             1.86%             2.5% less the block drop
 ================================  ================  ================  ==========================
 
-At 0.70 V the top's share is 12.1 mV on VDD and 12.2 mV on VSS at each
+At 0.70 V the top's share is 12.7 mV on VDD and 13.1 mV on VSS at each
 copy's M9 pins. The flow's own drop analysis, with its default activity,
-read 14.0 mV on VDD at SS on the same database (Kiewa-MQD run log, run 08).
+read 14.0 mV on VDD at SS on run 08's database (Kiewa-MQD run log, run 08).
 The sign-off figure, from the bench's activity, is the one budgeted here.
 
 4 Clocks
@@ -214,13 +214,13 @@ below.
 =========  ==================  ==================  ==========================
 Clock      Mean at SS (ps)     Mean at FF (ps)     Source
 =========  ==================  ==================  ==========================
-clk_core   457.7               270.0               Sign-off clocks, run 08
-hclk       162.5               94.8                Sign-off clocks, run 08
+clk_core   306.6               186.0               Sign-off clocks, run 10
+hclk       140.5               81.6                Sign-off clocks, run 10
 =========  ==================  ==================  ==========================
 
-Every register on a ``clk_core`` port path lies within 25.1 ps of the mean at
-SS, and every one on an ``hclk`` port path within 7.9 ps (sign-off clocks,
-run 08). The top balances its tree so that its launching and capturing
+Every register on a ``clk_core`` port path lies within 21.5 ps of the mean at
+SS, and every one on an ``hclk`` port path within 12.2 ps (sign-off clocks,
+run 10). The top balances its tree so that its launching and capturing
 registers see the edge when the block's registers see it on average, that
 is this mean after the edge at the input of the assumed driver. ``hclk`` is
 asynchronous to ``clk_core``, and the top must not time paths between them.
@@ -367,7 +367,7 @@ rest on them are therefore estimates:
 - arcs whose paths pass through an SRAM, timed with the typical view at
   every corner and a derate of 1.144 late and 0.900 early,
 - the insertion delay to the SRAM clock pins, which load 25 fF each,
-- the power of the SRAMs (47.4 of 67.3 mW) and the static drop that follows
+- the power of the SRAMs (47.4 of 64.2 mW) and the static drop that follows
   from it,
 - the stream, whose 13 SRAM instances refer to cells without shapes
   (Kiewa-MQD hand-off views, section 3.1).
