@@ -447,7 +447,9 @@ began to write the SDCs again and was stopped in that step, so both SDCs
 were written once more by ``make views-sdc``, and the trunk step was
 repeated by ``make views-trunk``, which failed as before.
 ``make views-check`` then found every view present but the trunk report.
-The results of the checks are given below.
+Once the sign-off run had ended, ``make views-sdc-check`` was run again. It
+wrote both SDCs once more and passed in both modes at SS and FF. The
+results of the checks are given below.
 
 ========================  ===================================================================
 Check                     Run 10
@@ -465,14 +467,10 @@ Models, FF                Setup -0.7 to +0.5 ps, hold -0.6 to +0.6 ps, clock to 
 Stacked copies            Pass-through slack 678.8 ps setup and 102.5 ps hold at SS,
                           943.9 ps and 56.8 ps at FF
 Netlist                   ``kiewa_mqd.v`` equal to ``6_final.v`` of the ``eco`` variant
-SDC ``func``              Written with 9 exceptions from their sources, not yet compared
-                          with sign-off. On run 08 the check read setup -4.125 ps at SS
-                          against sign-off's -4.675 ps and hold -1.842 ps at FF against
-                          -1.842 ps, at most 0.550 ps apart
-SDC ``shift``             Written with 9 exceptions from their sources, not yet compared
-                          with sign-off. On run 08 the check read setup 735.179 ps at SS
-                          against 734.629 ps and hold -1.842 ps at FF against -1.842 ps,
-                          at most 0.550 ps apart
+SDC ``func``              Setup 2.706 ps at SS against sign-off's 2.321 ps, hold 6.389 ps
+                          at FF against 6.143 ps, at most 0.434 ps apart
+SDC ``shift``             Setup 897.446 ps at SS against 897.061 ps, hold 6.389 ps at FF
+                          against 6.143 ps, at most 0.434 ps apart
 Bad cases                 Not run on run 10. On run 08 each of the three checks failed on
                           its spoiled views
 Trunk report              Failed, with 444 exceptions on 1,521 trunk nets
