@@ -12,12 +12,15 @@ east edge, and passes the 288-bit execution-report bus from its north edge
 to its south edge, so that copies stacked north to south form one bus. The
 views are described in Kiewa-MQD hand-off views.
 
-Every figure below is from run 08, the full pass from a clean checkout, and
-is marked with the check or view that gave it. Run 08's detailed routing
-was stopped with router violations open and the block is not signed off,
-so the figures will be replaced by those of the closure run. The functional
-clock is ``clk_core`` at 805.66 MHz (1,241.2 ps), and the timing figures
-carry the long-life grade.
+Every figure below is from run 10, the routed database of the timing ECO
+(flow variant ``eco``) from which the views were built, and is marked with
+the check or view that gave it. A figure that run 10 did not measure is
+that of run 08 and is marked so. Run 10 was routed to 0 router violations,
+but the block is not signed off, because slew at SS exceeds 160 ps on 9
+pins and the trunk report finds 444 exceptions. The figures will therefore
+be replaced by those of the run that signs off. The functional clock is
+``clk_core`` at 805.66 MHz (1,241.2 ps), and the timing figures carry the
+long-life grade.
 
 2 Placement
 ===========
@@ -31,9 +34,9 @@ section 13). Its figures are given in the following table.
 ==========================  ==============================  ==========================
 Item                        Value                           Source
 ==========================  ==============================  ==========================
-Outline (LEF size)          208.738 x 229.412 um            Abstract, run 08
-Core                        206.712 x 227.070 um, from      Sign-off report, run 08
-                            (1.026, 1.080) um
+Outline (LEF size)          208.738 x 229.412 um            Abstract, run 10
+Core                        206.712 x 227.070 um, from      Sign-off report, run 10,
+                            (1.026, 1.080) um               origin of run 08
 Ring between core and edge  1.026 um west, 1.000 um east,   Sign-off report, run 08
                             1.080 um south, 1.262 um north
 Orientations                R0 and MY                       Pin plan
@@ -59,7 +62,7 @@ holds no cells, but the router's wires run in it on M2 to M6, some within
 except 0.24 um strips along the edges that carry pins on that layer, where
 the top reaches the pins from outside, and blocks every piece of wiring that
 reaches into those strips. The stream check found no metal of the block
-outside the abstract's pins and obstructions (run 08), so the top's own
+outside the abstract's pins and obstructions (run 10), so the top's own
 spacing to the abstract keeps it clear of the block. M8 is blocked under
 the M9 straps. Top routing on M8 and M9 may cross the block elsewhere,
 clear of the supply pins.
@@ -110,15 +113,15 @@ bus by 2n cycles.
 Bit ``i`` of ``pt_in`` and bit ``i`` of ``pt_out`` lie at the same x, so that
 the bits of abutted copies meet. The abstract check compared the x range of
 all 288 pairs, in the abstract and in the routed database, and found them
-equal (run 08). The pass-through path between two abutted copies, timed on
+equal (run 10). The pass-through path between two abutted copies, timed on
 the models with both clock pins reaching the edge at once, is given in the
 following table.
 
 ======  ==========  ==========  =======================================
 Corner  Setup (ps)  Hold (ps)   Source
 ======  ==========  ==========  =======================================
-SS      647.5       99.5        Two copies on the models, run 08
-FF      900.6       56.2        Two copies on the models, run 08
+SS      678.8       102.5       Two copies on the models, run 10
+FF      943.9       56.8        Two copies on the models, run 10
 ======  ==========  ==========  =======================================
 
 The figures take the mode's uncertainty (37 ps for setup, 8 ps for hold)
@@ -163,15 +166,15 @@ drops of the two levels add, are given in the following table.
 ================================  ================  ================  ==========================
 Item                              VDD               VSS               Source
 ================================  ================  ================  ==========================
-Power, workload, TT, mode func    67.3 mW                             Sign-off power, run 08
-Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 08
-Block drop                        0.77% (5.37 mV)   0.75% (5.25 mV)   Sign-off ir, run 08
-Left to the top                   1.73%             1.75%             2.5% less the block drop
+Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 10
+Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 10
+Block drop                        0.69% (4.82 mV)   0.64% (4.45 mV)   Sign-off ir, run 10
+Left to the top                   1.81%             1.86%             2.5% less the block drop
 ================================  ================  ================  ==========================
 
-At 0.70 V the top's share is 12.1 mV on VDD and 12.2 mV on VSS at each
+At 0.70 V the top's share is 12.7 mV on VDD and 13.1 mV on VSS at each
 copy's M9 pins. The flow's own drop analysis, with its default activity,
-read 14.0 mV on VDD at SS on the same database (Kiewa-MQD run log, run 08).
+read 14.0 mV on VDD at SS on run 08's database (Kiewa-MQD run log, run 08).
 The sign-off figure, from the bench's activity, is the one budgeted here.
 
 4 Clocks
@@ -188,18 +191,17 @@ early derate on the earliest figure and its late derate on the latest.
 =========  ======  =============  =============  ===========================
 Clock      Corner  Earliest (ps)  Latest (ps)    Source
 =========  ======  =============  =============  ===========================
-clk_core   SS      371.8          543.2          Model ``kiewa_mqd_ss.lib``,
-                                                 run 08
-clk_core   FF      225.2          376.5          Model ``kiewa_mqd_ff.lib``,
-                                                 run 08
-hclk       SS      135.8          177.3          Model, run 08
-hclk       FF      82.7           107.2          Model, run 08
+clk_core   SS      240.4          339.6          Model ``kiewa_mqd_ss.lib``,
+                                                 run 10
+clk_core   FF      153.8          213.5          Model ``kiewa_mqd_ff.lib``,
+                                                 run 10
+hclk       SS      111.9          160.6          Model, run 10
+hclk       FF      67.0           99.8           Model, run 10
 =========  ======  =============  =============  ===========================
 
-The latest ``clk_core`` figures are the clock pins of SRAM banks 6 and 7 of
-the quote store, which run 08's tree left behind one balance buffer
-(Kiewa-MQD run log, run 08). The models give the figures at slews of 10 to
-90 ps.
+On run 10 the latest ``clk_core`` arrival is at a register and not at an
+SRAM clock pin, at SS and at FF (``make check-skew`` on run 10). The models
+give the figures at slews of 10 to 90 ps.
 
 4.2 Mean arrival
 ----------------
@@ -212,13 +214,13 @@ below.
 =========  ==================  ==================  ==========================
 Clock      Mean at SS (ps)     Mean at FF (ps)     Source
 =========  ==================  ==================  ==========================
-clk_core   457.7               270.0               Sign-off clocks, run 08
-hclk       162.5               94.8                Sign-off clocks, run 08
+clk_core   306.6               186.0               Sign-off clocks, run 10
+hclk       140.5               81.6                Sign-off clocks, run 10
 =========  ==================  ==================  ==========================
 
-Every register on a ``clk_core`` port path lies within 25.1 ps of the mean at
-SS, and every one on an ``hclk`` port path within 7.9 ps (sign-off clocks,
-run 08). The top balances its tree so that its launching and capturing
+Every register on a ``clk_core`` port path lies within 21.5 ps of the mean at
+SS, and every one on an ``hclk`` port path within 12.2 ps (sign-off clocks,
+run 10). The top balances its tree so that its launching and capturing
 registers see the edge when the block's registers see it on average, that
 is this mean after the edge at the input of the assumed driver. ``hclk`` is
 asynchronous to ``clk_core``, and the top must not time paths between them.
@@ -248,9 +250,9 @@ Ports                              Clock      func (ps)     shift (ps)
 
 The hand-off SDC states each budget as a ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at SS and FF together. On run 08 these are
-``u_apply.g_lane[1].q2_ask_size[7]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_ahb_slave.phase[3]$_DFF_P_/CLK`` for ``hclk``. The drivers and
+nearest the mean arrival at SS and FF together. On run 10 these are
+``u_apply.g_lane[0].q2_opening$_DFF_P_/CLK`` for ``clk_core`` and
+``u_ahb_slave.write_high[16]$_DFF_P_/CLK`` for ``hclk``. The drivers and
 loads stand as ``set_driving_cell`` and ``set_load``. A top that times the
 block through its models needs no budget, since it times its own paths to
 the model's pins, whose arcs already count from the clock pin.
@@ -322,20 +324,21 @@ mass-quote delta decoder, section 7.2).
 7 Scan
 ======
 
-Every flop except the four asynchronous stages of the reset synchronizers
-is on one of eight chains. Both clocks shift at 100 MHz (10 ns) in mode
-``shift``, with ``scan_en`` high. The chains are given in the following
-table.
+Every flop is on one of eight chains except 16 with an asynchronous reset,
+which are the four asynchronous stages of the reset synchronizers and the
+12 flops of the AHB slave and crossing that take ``hresetn`` directly
+(section 6.3). Both clocks shift at 100 MHz (10 ns) in mode ``shift``, with
+``scan_en`` high. The chains are given in the following table.
 
 =======  ==============  ===============  ========  =========  =====================
 Chain    Input           Output           Clock     Flops      Polarity
 =======  ==============  ===============  ========  =========  =====================
 0 to 5   ``scan_in[c]``  ``scan_out[c]``  clk_core  1,525      Inverted
 6        ``scan_in[6]``  ``scan_out[6]``  clk_core  1,523      Inverted
-7        ``scan_in[7]``  ``scan_out[7]``  hclk      304        Not inverted
+7        ``scan_in[7]``  ``scan_out[7]``  hclk      292        Not inverted
 =======  ==============  ===============  ========  =========  =====================
 
-The lengths and polarities are those of the scan-shift simulation of run 08
+The lengths and polarities are those of the scan-shift simulation of run 10
 (Kiewa-MQD scan and reset simulations, section 1). ``scan_en`` is the scan
 enable of every scan flop and the test enable of every clock gate. In mode
 ``func`` it must be held low. In mode ``shift`` it is a ``clk_core`` input
@@ -364,7 +367,7 @@ rest on them are therefore estimates:
 - arcs whose paths pass through an SRAM, timed with the typical view at
   every corner and a derate of 1.144 late and 0.900 early,
 - the insertion delay to the SRAM clock pins, which load 25 fF each,
-- the power of the SRAMs (47.4 of 67.3 mW) and the static drop that follows
+- the power of the SRAMs (47.4 of 64.2 mW) and the static drop that follows
   from it,
 - the stream, whose 13 SRAM instances refer to cells without shapes
   (Kiewa-MQD hand-off views, section 3.1).
