@@ -9,40 +9,41 @@ grade, with 13 SRAM macros, at 805.66 MHz. The RTL synthesizes to about
 61,000 cells; the routed block holds about 81,500 with its clock tree,
 repair buffers and 901 spare cells.
 
-![Routed kiewa_mqd, run 09](runs/r09_routed.png)
+![Routed kiewa_mqd, run 10](runs/r10_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. **The design is not signed off.** Run 09 is `make signoff` from a
-clean checkout of commit 0bffc8f, routed to the router's end, with its route
-stage run again from global routing at commit ad2b2e4. Its sign-off verdict
-was SIGNOFF FAIL, each failure a pending row of run 08 under which nothing
-failed any more; hold at FF, slew at SS and the trunk report remain open.
+`runs/`. **The design is not signed off.** Run 10 is `make signoff` from a
+clean checkout of commit 473db90 to the final stage, then the timing ECO,
+the hand-off views, the sign-off and the release run in the same checkout
+at the commits named in its record. Its sign-off gave SIGNOFF OPEN: 28
+checks passed, and the one open check is slew at SS. The own trunk report
+fails.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | ad2b2e4, run 09, `signoff` bench `test=workload` |
-| Latency, conflict-free entry | at most 14 cycles | 11 | ad2b2e4, run 09, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +2.6 ps (func); shift met | ad2b2e4, run 09, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | -1.7 ps at FF (func and shift, 1 port path, `pt_in[287]`) | ad2b2e4, run 09, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | 9 pins over 160 ps at SS, worst 171.8 ps; TT and FF met | ad2b2e4, run 09, `signoff` electrical |
-| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,503 routed (no fill or taps) | ad2b2e4, run 09 |
-| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | ad2b2e4, run 09, `signoff` goals |
-| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | ad2b2e4, `make check-outline` on run 09 |
-| Outline aspect | at most 1.3 | 1.099 | ad2b2e4, `make check-outline` on run 09 |
-| SLVT share | at most 35% of cells | 4.1% | ad2b2e4, `make check-slvt` on run 09 |
-| Router violations | 0 | 0 | ad2b2e4, run 09 |
-| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the router's antenna check found no violation, and the sign-off antenna check has nothing to judge here | ad2b2e4, run 09, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 50.7 ps at SS, 29.9 ps at FF, extracted, SRAM clock pins included | ad2b2e4, `make check-skew` on run 09 |
-| Clock slew, register pins, TT | 60 ps | 56.9 ps | ad2b2e4, run 09, `signoff` clocks |
-| Clock trunks on M6 and M7 | no exception | 444 exceptions on 60 of 1,521 trunk nets | ad2b2e4, `make trunk-report` on run 09 |
-| Static IR drop | 2.5% per rail | 0.69% | ad2b2e4, run 09, `signoff` ir |
-| Power, workload | | 64.2 mW, clock 7.6 mW | ad2b2e4, run 09, `signoff` power |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | ad2b2e4, run 09, `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | ad2b2e4, run 09, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; hold, slew and trunk open | ad2b2e4, run 09 |
+| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | 459a76d, run 10, `signoff` bench `test=workload` |
+| Latency, conflict-free entry | at most 14 cycles | 11 | 459a76d, run 10, `signoff` bench |
+| Setup, every mode, SS | WNS 0 | +2.3 ps (func); shift +897 ps | 459a76d, run 10, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | +6.1 ps at FF, +22.5 ps at SS | 459a76d, run 10, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | 9 pins over 160 ps at SS, worst 171.8 ps; TT and FF met (worst 159.8 ps at TT) | 459a76d, run 10, `signoff` electrical |
+| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,504 routed (no fill or taps) | 459a76d, run 10 |
+| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | 459a76d, run 10, `signoff` goals |
+| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | bb0f1a6, run 10, `make check-outline` |
+| Outline aspect | at most 1.3 | 1.099 | bb0f1a6, run 10, `make check-outline` |
+| SLVT share | at most 35% of cells | 4.1% | bb0f1a6, run 10, `make check-slvt` |
+| Router violations | 0 | 0 (flow and timing ECO) | 459a76d, run 10, `signoff` routing |
+| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | 459a76d, run 10, `signoff` drc, lvs |
+| clk_core skew | 80 ps | 50.4 ps at SS, 30.2 ps at FF, extracted, SRAM clock pins included | bb0f1a6, run 10, `make check-skew` |
+| Clock slew, register pins, TT | 60 ps | 56.9 ps | 459a76d, run 10, `signoff` clocks |
+| Clock trunks on M6 and M7 | no exception | 444 exceptions on 60 of 1,521 trunk nets | bb0f1a6, run 10, `make trunk-report` |
+| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | 459a76d, run 10, `signoff` ir |
+| Power, workload | | 64.2 mW, clock 7.6 mW | 459a76d, run 10, `signoff` power |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | 459a76d, run 10, `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | 459a76d, run 10, `signoff` coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, slew at SS open; SIGNOFF FAIL as a release, 29 passed | 904b22a and 459a76d, run 10 |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -84,17 +85,17 @@ on the placed database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 15.7 minutes on a clean clone with an empty HOME (commit 3307f10).
+It took 17.8 minutes on a clean clone with an empty HOME (commit 7523bbc).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
-| `make signoff` | Flow to GDS, then the hand-off views, the sign-off command and every own check; fails if any failed. Run 09 was made with `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record` from a clean checkout. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv`. `SIGNOFF_VARIANT=eco` signs off, checks and hands off the timing ECO's database instead |
-| `make eco` | Timing ECO on the routed database with sign-off's parasitics (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`), written as flow variant `eco` (Kiewa-MQD timing ECO) |
+| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 10 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record` from a clean checkout. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv`. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
+| `make eco` | Timing ECO on the routed database with the sign-off command's parasitics of it, written as flow variant `eco`; it mends hold and setup, and its slew repairs are off by default (Kiewa-MQD timing ECO) |
 | `make own-checks` | Skew, outline, SLVT share, trunk report, scan-shift and four-state simulations, with their bad cases |
-| `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-commit` copies the LEF and Liberty files to `views/` |
+| `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
 | `make place-report` | Placed timing by unit, congestion and pictures |
 | `make model` | Murphi models, outside CI |
 
@@ -115,47 +116,77 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 - Kiewa-MQD sequence and issue models
 - Kiewa-MQD run log
 
+## Release 1.0
+
+Version 1.0 is commit 459a76d, whose views and sign-off record come from
+run 10 (record: run 10, timing ECO in the chain and release 1.0). **The
+design is not signed off.** The release run, `signoff run
+signoff/kiewa_mqd.toml --release` at that commit, gave SIGNOFF FAIL with
+29 checks passed: a release allows no open item, and slew at SS stands open.
+Its record check found the figures equal to `runs/signoff.csv`.
+The views were built from run 10's timing ECO database by `make views` and
+are listed in the following table. The LEF and the six Liberty files are
+committed in `views/`, and sign-off's rebuilt check holds them equal to the
+built ones. The others are built by `make views` and not committed.
+
+| View | File | Size |
+|---|---|---|
+| Layout | `kiewa_mqd.gds` (SRAMs left as references) | 127.5 MB |
+| Abstract | `kiewa_mqd.lef` | 224 kB |
+| Liberty, SS, TT, FF | `kiewa_mqd_{ss,tt,ff}.lib` and `_early.lib` | 1.9 MB each |
+| Netlist, logical and physical | `kiewa_mqd.v`, `kiewa_mqd_phys.v` | 10.1 and 23.4 MB |
+| Parasitics, one extraction | `kiewa_mqd_all_corners.spef` | 141.2 MB |
+| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.53 MB each |
+| Trunk report | `kiewa_mqd_trunk.rpt` | not handed off: it fails with 444 exceptions |
+
+The SDCs read with the netlist and the SPEF in OpenSTA gave the sign-off
+slack within 0.5 ps at SS and FF in both modes (`make views-sdc-check`).
+The open items at release are:
+
+- slew at SS over 160 ps on 9 pins, worst 171.8 ps, on two nets whose
+  rerouting the timing ECO's router could not finish clean;
+- 444 trunk exceptions on 60 of 1,521 trunk nets, M5 jogs and pin access
+  just beyond 2 um left by the route stage's trunk pass.
+
+
 ## Open items and known weaknesses
 
-- Hold at FF misses by 1.7 ps on one port path (`pt_in[287]` into
-  `u_passthru.north[287]`, func and shift) on run 09. Its capture register
-  is clocked through two balance buffers, 20 ps after the mean arrival from
-  which the port budgets count (record: run 09, section 4).
-- Slew at SS exceeds 160 ps on 9 pins on run 09, worst 171.8 ps at a repair
-  buffer input on a long net. TT and FF are met.
-- The timing ECO (`make eco`) was run on run 09 with the sign-off
-  parasitics (run 09e). With the ECO's own margins it added 3 cells on 6
-  nets, for the hold miss and 2 of the 9 slew pins, since its
-  `repair_design` reads placement estimates. Its router stopped each time
-  with DRT-1231 on the D pin of spare flop `spare_29_0` and was started
-  again without that tie net's wire, and then left 85 violations around the
-  `hclk` root nets, so no ECO database was written (record: run 09,
-  section 5).
-- The route stage's second pass holds the trunks as special nets, so the
-  non-default rule that the tree builder gives 10 root-level clock nets is
-  not applied to the nets routed beside them. Sign-off holds such nets to the LEF's spacing and
-  passed run 09; the ECO's router found the broken rule and could not mend
-  it.
+- Slew at SS exceeds 160 ps on 9 pins on run 10, worst 171.8 ps at
+  `wire36613/A`; TT and FF are met. The pins lie on two nets: a BUFx5
+  driving 26 loads over 30 x 22 um and a BUFx3 driving a net 87 um long.
+  The flow's `repair_design` reads global-route estimates and did not see
+  them at its 35% margin. Every slew repair of the timing ECO rerouted those
+  nets, and the ECO's router left 13 to 19 violations on them, at the same
+  places after the neighbouring nets were routed again too, which points at
+  the access points of the loads' pins (record: run 10, section 2).
+  Threshold-voltage swaps that keep the wires leave 3 or 4 pins over.
 - The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
-  on run 09 (1,806 on 6,652 in run 08). The route stage now routes the
-  trunks alone first and holds them while the rest is routed, and the
-  second pass kept them unchanged, so every exception comes from the trunk
-  pass: 0.13 um M5 jogs with V5 vias where an M6 trunk steps aside at the
-  power grid's via stacks, M4 steps beside them, and M3 pin access just
-  beyond 2 um. Closing M2 to M5 outside the trunk pins' reach during that
-  pass is the next step and has not yet run to its end.
-- The clock balance takes 1,174 buffers in run 09 (6,138 in run 08), against
+  on run 10 (1,806 on 6,652 in run 08). The route stage routes the trunks
+  alone first and holds them while the rest is routed, and every exception
+  comes from that trunk pass: 0.13 um M5 jogs with V5 vias where an M6
+  trunk steps aside at the power grid's via stacks, M4 steps beside them,
+  and M3 pin access just beyond 2 um. With M2 to M5 closed outside windows
+  round the trunk pins, the router did not converge on the full design
+  (Kiewa-MQD layout checks, section 5.4).
+- The route stage's second pass routes the trunks' neighbours at the LEF's
+  spacing, so the tree builder's double-spacing rule on the 10 root nets
+  holds among the trunks alone, and the join takes the rule off.
+- The timing ECO's router stops once with DRT-1231 on a spare flop's tie
+  net whenever its repair changes the nets of the slew misses, and routes
+  again without that net's wire.
+- The clock balance takes 1,177 buffers in run 10 (6,138 in run 08), against
   an aim of a few hundred, mostly on the ungated leaves, which lack the
-  gate's delay. The tree builder adds 426 dummy loads.
-- The hold repair after the clock tree inserted 7,411 hold buffers in run 09
+  gate's delay. The tree builder adds 429 dummy loads.
+- The hold repair after the clock tree inserted 7,411 hold buffers in run 10
   against placement estimates, most of which later stages would not have
   needed (record: run 09, section 2).
-- The scan enable reaches its flops through buffer chains of more than 64
-  stages, which repair built on `scan_en`. Shift timing passes at 10 ns.
-- The hand-off views of run 09 were built with the view scripts of its
-  clone; the views described in Kiewa-MQD hand-off views (latest and
-  earliest arcs, one SPEF, each view with a check) were built on run 08's
-  database, and the integration notes give run 08's figures.
+- `make signoff` was not run again from a clean checkout at the release
+  commit; the flow stages of run 10 were reused by their content keys after
+  the ECO stage and the records changed (record: run 10, section 6).
+- Twelve flops of the AHB slave take `hresetn` as an asynchronous reset
+  since the DR-19 fix and are on no scan chain, since the kit has no scan
+  flop with an asynchronous reset; with the four reset synchronizer stages,
+  16 flops are outside scan on run 10.
 - The scan-shift simulation is zero-delay and uses the kit's RVT models for
   the LVT and SLVT cells. The four-state simulation runs on Yosys's
   conversion of the RTL, in which every `if` becomes a multiplexer, so it
