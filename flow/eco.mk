@@ -11,6 +11,10 @@ ECO_ROUTE_ATTEMPTS ?= 4
 # Margins of the ECO's repairs: slew in percent, setup and hold in ps
 ECO_SLEW_MARGIN    ?= 5
 
+# Drivers of slew misses swapped to a faster threshold voltage of the same
+# cell, which keeps their wires (1), or not (0)
+ECO_SLEW_VT        ?= 1
+
 # Drivers of slew misses resized up from the extracted slews (1) or not (0).
 # Off: the router could not route the resized driver's nets on run 10.
 ECO_SLEW_RESIZE    ?= 0
@@ -51,7 +55,7 @@ ECO_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT)
                 ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
                 ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
                 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-                ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
+                ECO_SLEW_VT=$(ECO_SLEW_VT) ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
 ECO_ORFS     := timeout --kill-after=60 $(ECO_TIME_LIMIT) $(FLOW_ORFS) $(ECO_SETTINGS)
 
 # ============================================================================

@@ -232,6 +232,73 @@ proc eco_slew_drivers {margin rounds} {
   utl::info FLW 986 "Slew: [dict size $resized] drivers resized up"
 }
 
+# Drivers of pins over the slew limit less the ECO's margin swapped to a
+# faster threshold voltage of the same cell (R to L to SL), which keeps
+# the cell's layout and pins, so that the net keeps its wires and its
+# parasitics stay valid. A swap is kept only where the worst slew on the
+# driver's loads falls. On run 10 the BUFx3 driving the 87 um net31336
+# read 164.7 ps at place31336/A and 156.4 ps as an SLVT cell.
+proc eco_slew_vt {margin} {
+  global eco_vt_swapped
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 1000 -digits 4
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  set parsed 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} \
+            $line -> pin_name limit slew slack]} continue
+    incr parsed
+    if {$slew <= $limit * (1.0 - $margin / 100.0)} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} continue
+    set net [$pin net]
+    if {$net eq "NULL" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+    }
+  }
+  if {$parsed == 0 && [regexp {VIOLATED|MET} $report]} {
+    utl::error FLW 987 "The slew report could not be read"
+  }
+  set swapped 0
+  dict for {name net} $drivers {
+    set inst [get_cells $name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set worst 0.0
+    foreach load $loads {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set start $master
+    foreach {from to} {_R _L _L _SL} {
+      if {![string match *_ASAP7_75t$from $master]} continue
+      set faster [regsub "_ASAP7_75t${from}\$" $master "_ASAP7_75t$to"]
+      set cell [lindex [get_lib_cells -quiet */$faster] 0]
+      if {$cell eq "" || [eco_dont_use $faster]} continue
+      replace_cell $inst $cell
+      set slew 0.0
+      foreach load $loads {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+      }
+      if {$slew < $worst} {
+        set worst $slew
+        set master $faster
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    if {$master ne $start} {
+      incr swapped
+      lappend eco_vt_swapped $name
+      puts "  $name: $start to $master, worst load slew [format %.1f $worst]"
+    } else {
+      puts "  $name ($start): no faster threshold voltage lowers its slew"
+    }
+  }
+  utl::info FLW 983 "Slew: $swapped of [dict size $drivers] drivers swapped to a faster threshold voltage"
+}
+
 # ============================================================================
 # Inputs
 # ============================================================================
@@ -314,6 +381,11 @@ foreach net [$block getNets] {
 # by default: on run 09 and run 10 the router left 13 violations on the two
 # nets of the resized BUFx5, the same 13 after those nets and the 8 nets
 # beside them were routed again.
+set eco_vt_swapped {}
+if {$::env(ECO_SLEW_VT)} {
+  eco_slew_vt $::env(ECO_SLEW_MARGIN)
+  eco_figures "After the threshold-voltage swaps, $parasitics"
+}
 if {$::env(ECO_SLEW_RESIZE)} {
   eco_slew_drivers $::env(ECO_SLEW_MARGIN) 3
   eco_figures "After the slew resizing, $parasitics"
@@ -352,12 +424,14 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Placement
 # ============================================================================
 
-# Only new and changed cells may move
+# Only new and resized cells may move; a cell swapped to another threshold
+# voltage keeps its place and its wires
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-  if {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && $name ni $eco_vt_swapped} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

@@ -14,6 +14,10 @@ export MIN_CLK_ROUTING_LAYER = M6
 # Timing after global routing and its repair
 export POST_GLOBAL_ROUTE_TCL = $(KIEWA_FLOW_DIR)/global_route_post.tcl
 
+# Slew repaired once more after the timing repair of global routing (1) or
+# not (0); see global_route_post.tcl
+export GRT_SLEW_REPAIR ?= 1
+
 # ============================================================================
 # Detailed routing
 # ============================================================================
