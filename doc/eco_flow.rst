@@ -21,7 +21,10 @@ makes the repair in the following order.
    the repair is reported.
 2. Filler and decap cells are removed, and the non-default rule is taken
    off every net that has one (section 5).
-3. With ``ECO_SLEW_RESIZE=1``, the drivers of pins over the slew limit
+3. With ``ECO_SLEW_VT=1`` (the default), the drivers of pins over the
+   slew limit less the margin are swapped to a faster threshold voltage of
+   the same cell, which keeps the cell's layout, pins and wires (section 5).
+   With ``ECO_SLEW_RESIZE=1``, the drivers of pins still over that limit
    less the margin are resized up within their family while the timing
    reads the given parasitics (section 5). An incremental global route is
    then opened.
@@ -108,8 +111,10 @@ Variable                Default   Use
 ``ECO_BASE_VARIANT``    ``base``  Variant whose ``6_final.odb`` is repaired
 ``ECO_VARIANT``         ``eco``   Variant written
 ``ECO_ROUTE_ATTEMPTS``  4         Detailed routing runs allowed, counting the first (section 6)
-``ECO_SLEW_MARGIN``     5         Slew margin of the driver resizing and of ``repair_design``,
-                                  in percent
+``ECO_SLEW_MARGIN``     5         Slew margin of the threshold-voltage swaps, the driver
+                                  resizing and ``repair_design``, in percent
+``ECO_SLEW_VT``         1         1 swaps the drivers of slew misses to a faster threshold voltage
+                                  from the extracted slews (section 5)
 ``ECO_SLEW_RESIZE``     0         1 resizes the drivers of slew misses from the extracted slews
                                   (section 5)
 ``ECO_REPAIR_DESIGN``   0         1 runs ``repair_design`` on placement estimates (section 5)
@@ -179,6 +184,22 @@ clock tree.
 Before the resizer is started, the stage reads the slew of every pin from
 the parasitics of section 4 (``report_check_types -max_slew``, the worst
 1,000 pins of all corners) and takes each pin over the limit less
+``ECO_SLEW_MARGIN``, outside clock nets. With ``ECO_SLEW_VT=1`` the driver
+of that pin's net is first swapped to the next faster threshold voltage of
+the same cell (RVT to LVT to SLVT) that is not in ``DONT_USE_CELLS``. A
+swap is kept only where the worst slew on the net's loads falls. The
+threshold voltages of a cell share its layout and pins, so the net keeps
+its wires and its parasitics, and a swapped cell is locked with the cells
+that did not change (step 5). FLW-0983 gives the number of drivers
+swapped. On run 10's routed database, with sign-off's parasitics, the step
+swapped both drivers to SLVT (trial 11v): the BUFx3 of the 87 um net read
+156.4 ps at its load, within the limit, and the BUFx5 with 26 loads 163.9
+ps, so 4 of the 9 pins stayed over 160 ps. The stage then routed its hold
+buffer's 2 nets with no violation, and its own extraction read setup
++2.7 ps at SS and hold +6.4 ps at FF.
+
+The driver resizing that follows (``ECO_SLEW_RESIZE=1``) reads the slews
+again in the same way and takes each pin still over the limit less
 ``ECO_SLEW_MARGIN``. The driver of that pin's net is replaced by the
 smallest larger cell of its family: the same name up to the drive
 strength, the same threshold voltage, and not in ``DONT_USE_CELLS``. This

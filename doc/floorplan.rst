@@ -363,6 +363,24 @@ repair, here and after global routing, aims 35% under the SDC's 160 ps
 (``SLEW_MARGIN``), since extraction after detailed routing read up to 39%
 more than the global-route estimate (run 07: 222 ps).
 
+After global routing the stock stage repairs the design and then the
+timing, whose sizing and hold buffers change the loads of nets that the
+design repair has passed. On run 10, net29930 (a BUFx5 driving 26 loads,
+among them a BUFx12f_SL with 2.3 fF at its input) read 164.5 ps at SS on
+the global-route estimates after both repairs, and 171.8 ps in sign-off's
+extraction, and nothing later in the flow repairs slew. The stage's closing
+script (``flow/global_route_post.tcl``, ``GRT_SLEW_REPAIR=1``) therefore
+repairs the design once more on the same estimates and margin, then setup,
+then slew again, legalizes the new cells and routes their nets again. The
+setup repair is there because the new buffers can lengthen paths: on trial
+11s (run 10's flow to the clock tree, this stage and the rest) the two
+buffers put before the BUFx12f took the worst setup slack at SS from
++5.5 ps to -2.1 ps on the path from ``u_apply.g_lane[1].q4_accept``, and
+one threshold-voltage swap brought it back to +5.5 ps. The second design
+repair found 44 nets over 104 ps (160 ps less 35%) and buffered 11 of
+them; the third found 38 and changed no cell, and the worst data slew
+on the estimates was then 136.5 ps, at ``out_tdata[132]``.
+
 Clock nets above the leaf level, from the root to the last buffer above the
 leaf clusters, are routed on M6 and M7. The global router is given that
 layer range for every clock net that drives no register, and leaf nets take
