@@ -25,6 +25,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 09e    3307f10   Timing ECO on run 09, routed  +2.1    0.0     -2.1     .         85      .
 09f    473db90   Timing ECO on run 09, routed  +2.1    0.0     -2.1     .         13      .
 10     473db90+  Clean checkout, ECO, release  +2.3    0.0     +6.1     0         0       11,745
+12     d7f3912   Clean checkout, ECO stopped   +0.6    0.0     -2.1     0         0       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -69,3 +70,8 @@ commit 109b33e, the views, the sign-off with ``--record`` and the release
 run in the same checkout (marked 473db90+). Its figures are the sign-off
 figures of the ECO's database, read as run 08's are (record: run 10,
 timing ECO in the chain and release 1.0).
+Run 12 is ``make signoff`` from a clean checkout of commit d7f3912 with the
+second slew repair after global routing and the ECO's threshold-voltage
+swap; its figures are the timing ECO's reading of sign-off's parasitics
+before its repair, since the ECO stopped with RSZ-0074 and nothing was
+signed off (record: run 12, slew repair after global routing, ECO stop).

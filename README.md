@@ -160,6 +160,13 @@ The open items at release are:
   places after the neighbouring nets were routed again too, which points at
   the access points of the loads' pins (record: run 10, section 2).
   Threshold-voltage swaps that keep the wires leave 3 or 4 pins over.
+  Run 12 (commit d7f3912) repairs slew a second time after global
+  routing's timing repair and swaps the slew drivers' threshold voltage in
+  the timing ECO: before the ECO, sign-off's parasitics gave 2 pins over
+  at SS instead of 9 and setup +0.6 ps, but the ECO stopped in its setup
+  repair with RSZ-0074, so run 12 has no sign-off and run 10 remains the
+  release record (record: run 12, slew repair after global routing, ECO
+  stop).
 - The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
   on run 10 (1,806 on 6,652 in run 08). The route stage routes the trunks
   alone first and holds them while the rest is routed, and every exception
