@@ -5,7 +5,7 @@
 ECO_BASE_VARIANT   ?= base
 ECO_VARIANT        ?= eco
 ECO_RESULTS        := $(FLOW_BUILD)/results/asap7/kiewa_mqd/$(ECO_VARIANT)
-ECO_TIME_LIMIT     ?= 3h
+ECO_TIME_LIMIT     ?= 4h
 ECO_ROUTE_ATTEMPTS ?= 4
 
 # Margins of the ECO's repairs: slew in percent, setup and hold in ps

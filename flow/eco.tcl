@@ -505,16 +505,20 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
-# The router can stop (DRT-1231) on a pin of a net that the ECO did not
-# touch, whose access a new neighbour has taken. That net's wire is removed
-# too and the routing run again. The router can also end with violations
-# between a rerouted net and the wires of nets that it kept: on run 09 the
-# two nets of a driver resized for slew (43 pins) ended with 13 shorts and
-# spacing violations against 8 such nets after 64 iterations. The signal
-# nets named in the violations then lose their wires too, get new guides
-# from an incremental global route, and the routing is run again. Clock
-# nets keep their wires, since the trunks are routed apart (Kiewa-MQD
-# layout checks, section 5.4).
+# The first run is incremental: only the nets whose pins changed are routed
+# again. The router can stop in it (DRT-1231) on a pin of a net that the
+# ECO did not touch, or end with violations between the rerouted nets and
+# wires that it kept. On run 13 it stopped on the D pins of two spare flops
+# 50 um from every changed cell; with those two 28-pin tie nets routed
+# again, it held 37 violations among 22 signal nets round the spare groups
+# through the last 40 of its 64 iterations. After a failed incremental run
+# the stage therefore removes the wire of every signal net and routes them
+# all again on their global-route guides, as the route stage's second pass
+# does. Clock nets keep their wires, since the trunks are routed apart
+# (Kiewa-MQD layout checks, section 5.4), as do supply and special nets.
+# Should that run end with violations too, the signal nets named in them
+# lose their wires, get new guides from an incremental global route, and
+# the routing is run again, up to ECO_ROUTE_ATTEMPTS runs in all.
 proc eco_remove_wire {net} {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
     return 0
@@ -523,6 +527,20 @@ proc eco_remove_wire {net} {
     odb::dbWire_destroy [$net getWire]
   }
   return 1
+}
+
+proc eco_remove_signal_wires {block reason} {
+  set removed 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    if {[eco_remove_wire $net]} {
+      incr removed
+    } else {
+      incr kept
+    }
+  }
+  utl::warn FLW 982 "Routing every signal net again ($reason): $removed wires removed, $kept clock wires kept"
 }
 
 proc eco_violation_nets {block report} {
@@ -545,6 +563,7 @@ proc eco_violation_nets {block report} {
 
 set route_log [file join $::env(LOG_DIR) 6_0_eco_route.log]
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set full_route 0
 for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $route_log
   set failed [catch {log_cmd detailed_route {*}$route_args} message]
@@ -552,6 +571,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     set drc_count [drt::detailed_route_num_drvs]
     if {$drc_count == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} break
+    if {!$full_route} {
+      eco_remove_signal_wires $block "$drc_count violations after the incremental run"
+      set full_route 1
+      continue
+    }
     log_cmd global_route -start_incremental
     set removed 0
     set kept {}
@@ -579,6 +603,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
     error "Detailed routing failed on attempt $attempt: $message"
   }
+  set names {}
   foreach {match pin_name} $pins {
     set iterm [$block findITerm $pin_name]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
@@ -589,10 +614,16 @@ for {set attempt 1} {1} {incr attempt} {
     if {$net eq "NULL"} {
       utl::error FLW 997 "DRT-1231 names $pin_name, which is on no net"
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$full_route} {
+      eco_remove_wire $net
+      utl::warn FLW 998 "Routing again without the wire of [$net getName] (DRT-1231 on $pin_name)"
+    } else {
+      lappend names $pin_name
     }
-    utl::warn FLW 998 "Routing again without the wire of [$net getName] (DRT-1231 on $pin_name)"
+  }
+  if {!$full_route} {
+    eco_remove_signal_wires $block "DRT-1231 on [join [lsort -unique $names] {, }]"
+    set full_route 1
   }
 }
 
