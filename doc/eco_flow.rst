@@ -36,7 +36,9 @@ makes the repair in the following order.
    new and changed cells are legalized, and are unlocked afterwards.
 6. The wires of the nets whose pins were added, removed, moved or reshaped
    are removed. The incremental global route is closed and the detailed
-   router routes those nets.
+   router routes those nets. If that incremental run stops with DRT-1231
+   or ends with violations, every signal net loses its wire and is routed
+   again on its guides, clock nets keeping theirs (section 6).
 7. Fill is placed again, supplies are connected and checked, and the result
    is written as ``6_1_fill.odb``.
 8. The result is extracted, the constraints are read again and the timing
@@ -121,7 +123,7 @@ Variable                Default   Use
 ``ECO_REPAIR_DESIGN``   0         1 runs ``repair_design`` on placement estimates (section 5)
 ``ECO_SETUP_MARGIN``    2         Setup margin of ``repair_timing``, in ps
 ``ECO_HOLD_MARGIN``     3         Hold margin of ``repair_timing``, in ps
-``ECO_TIME_LIMIT``      3h        Time limit of each of the two sessions of the flow scripts
+``ECO_TIME_LIMIT``      4h        Time limit of each of the two sessions of the flow scripts
 ======================  ========  ==============================================================
 
 A second round is run on the first round's results with
@@ -309,30 +311,38 @@ Status 124    Session over ``ECO_TIME_LIMIT``
 ============  ==============================================================
 
 When the router leaves violations, the database is written as
-``6_1_fill-failed.odb`` for inspection. When the router stops with
-DRT-1231 (a pin without an access point) on a net that the repair did not
-touch, the wire of that net is removed as well and the routing is run
-again, up to ``ECO_ROUTE_ATTEMPTS`` runs in all. Each removal is logged as
-FLW-0998. When the router ends with violations and runs are left, every
-signal net named in its marker report loses its wire as well, an
-incremental global route gives those nets new guides, and the routing is
-run again (FLW-0985). Clock, supply and special nets keep their wires;
-when the violations name only such nets, the stage stops retrying. On
-run 09 the two nets of the BUFx5 resized for slew (43 pins) ended with 13
-shorts and spacing violations against 8 other signal nets after 64
-iterations, which the router did not clear while it kept those nets'
-wires (record: run 09, section 5). On run 13 the router met DRT-1231 on
+``6_1_fill-failed.odb`` for inspection. The first routing run is
+incremental: only the nets whose pins changed have lost their wires. When
+it stops with DRT-1231 (a pin without an access point), or ends with
+violations, the wire of every signal net is removed and all signal nets
+are routed again on the guides that the global route left in the
+database, as the route stage's second pass routes them (FLW-0982 gives
+the number of wires removed and kept). Clock, supply and special nets keep
+their wires, since the trunks are routed apart (Kiewa-MQD layout checks,
+section 5.4). The help topic ``closing`` of the sign-off command reports
+both steps on another ASAP7 block: the wires of the nets named in
+DRT-1231 removed, which routed there, and every wire removed with the
+guides kept, which routed in 20 minutes with slack within 7 ps.
+On run 13 the first step did not serve. The router met DRT-1231 on
 ``spare_29_0/D`` and ``spare_35_0/D`` in its second iteration, in the ECO
-with the slew resizing and in the ECO without it. Both spare groups lie
-near (167, 110) and (167, 132) um. With the two 28-pin tie nets
-``spare_29_low`` and ``spare_35_low`` routed again, the router held 37
-violations (15 shorts, 12 end-of-line keep-outs) among 22 signal nets
-round those groups through the last 40 iterations of its second run
-(record: run 13, timing ECO routing). The cause of the lost access points
-is not yet known. The sequence of an incremental global
-route after a detailed route, wires removed and a second detailed route
-was run on the kit's ``gcd`` example of the flow scripts, where both
-routes ended with no violation; it has not yet run on this design. Setup or hold endpoints that still fail after the repair do not
+with the slew resizing and in the ECO without it, on nets that it had not
+touched. The groups lie near (167, 110) and (167, 132) um, 50 um from the
+resized drivers. With the two 28-pin tie nets ``spare_29_low`` and
+``spare_35_low`` routed again, the router held 37 violations (15 shorts,
+12 end-of-line keep-outs) among 22 signal nets round those groups through
+the last 40 iterations of its second run (record: run 13, timing ECO
+routing). The cause of the lost access points is not known.
+
+Should the full run also end with violations, every signal net named in
+its marker report loses its wire, an incremental global route gives those
+nets new guides, and the routing is run again (FLW-0985); a DRT-1231 in a
+later run removes the named net's wire alone (FLW-0998). The stage makes
+at most ``ECO_ROUTE_ATTEMPTS`` routing runs in all. When the violations
+name only nets that keep their wires, the stage stops retrying. On run 09
+the two nets of the BUFx5 resized for slew (43 pins) ended with 13 shorts
+and spacing violations against 8 other signal nets after 64 iterations,
+which the router did not clear while it kept those nets' wires (record:
+run 09, section 5). Setup or hold endpoints that still fail after the repair do not
 stop the stage. They are counted in FLW-0988 and judged by sign-off.
 
 7 Limits
