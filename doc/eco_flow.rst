@@ -121,7 +121,7 @@ Variable                Default   Use
 ``ECO_SLEW_RESIZE``     1         1 resizes the drivers of slew misses that the swaps left, from
                                   the extracted slews (section 5)
 ``ECO_REPAIR_DESIGN``   0         1 runs ``repair_design`` on placement estimates (section 5)
-``ECO_SETUP_MARGIN``    2         Setup margin of ``repair_timing``, in ps
+``ECO_SETUP_MARGIN``    0         Setup margin of ``repair_timing``, in ps (section 5)
 ``ECO_HOLD_MARGIN``     3         Hold margin of ``repair_timing``, in ps
 ``ECO_TIME_LIMIT``      4h        Time limit of each of the two sessions of the flow scripts
 ======================  ========  ==============================================================

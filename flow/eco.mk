@@ -18,14 +18,19 @@ ECO_SLEW_VT        ?= 1
 # Drivers of slew misses still over the limit after the threshold-voltage
 # swap resized up from the extracted slews (1) or not (0). On: run 12's
 # swap left one BUFx3 at 163.3 ps, and on run 13 the resizing left no pin
-# over the limit. Run 13's router violations lay round two spare groups
-# 50 um away, with the resizing and without it.
+# over the limit.
 ECO_SLEW_RESIZE    ?= 1
 
 # repair_design on placement estimates (1) or not (0). Off: its 2 buffers on
 # run 10's slew nets left 19 router violations on those nets.
 ECO_REPAIR_DESIGN  ?= 0
-ECO_SETUP_MARGIN   ?= 2
+# Setup margin 0: the setup repair acts only on endpoints that fail on the
+# parasitics given. On run 13's database (setup +0.6 ps at SS) a margin of
+# 2 ps had it swap two OA21x2 cells to SLVT beside spare groups 29 and 35,
+# which left their 8 nets without wires, and the router held 37
+# violations there whether it rerouted those nets alone or every signal
+# net (run 14).
+ECO_SETUP_MARGIN   ?= 0
 ECO_HOLD_MARGIN    ?= 3
 
 # Sign-off's parasitics of the routed database, one file a corner, for

@@ -372,9 +372,11 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set net_pins {}
+set net_wired {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set net_pins [$net getName] [eco_net_pins $net]
+  dict set net_wired [$net getName] [expr {[$net getWire] ne "NULL"}]
 }
 
 # Slew read from the parasitics given, before the resizer's estimates. The
@@ -476,12 +478,23 @@ utl::info FLW 995 "ECO cells: $added added, $changed resized or moved, $removed 
 # Routing
 # ============================================================================
 
-# Nets changed
+# Nets changed. A net whose pins did not change but whose wire is gone
+# lost it in the repair: on run 13 (run 14 probe) the setup repair's two
+# threshold-voltage swaps of OA21x2 cells, whose pin shapes are the same in
+# every flavour, left their 8 nets (13 and 14 pins among them) without
+# wires in a packed area, which the router could not route clean. Such
+# nets are named here (FLW-0979) and routed with the rest.
 set rerouted 0
+set lost {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco_net_pins $net]} continue
+  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco_net_pins $net]} {
+    if {[dict get $net_wired $name] && [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -489,6 +502,9 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::info FLW 996 "ECO nets: $rerouted with new or moved pins, their wires removed"
+if {[llength $lost]} {
+  utl::warn FLW 979 "ECO nets: [llength $lost] with unchanged pins lost their wires in the repair: [join $lost {, }]"
+}
 
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
