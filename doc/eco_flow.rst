@@ -265,7 +265,19 @@ routes too: on run 12 the setup repair stopped with RSZ-0074 on the 2-load
 net ``_011106_``, whose loaded route reached 1 load. The stage's setup
 repair therefore runs with ``-skip_buffering -skip_buffer_removal
 -skip_gate_cloning``: it sizes, swaps threshold voltages and swaps pins,
-and adds or removes no cell. The hold repair keeps its buffers, which
+and adds or removes no cell. Its margin is 0 ps, so that it acts only on endpoints that fail
+on the parasitics given. On run 13's database, at +0.6 ps on sign-off's SS
+parasitics, a margin of 2 ps had it swap two OA21x2 cells (``_058178_`` at
+(168.6, 124.5) um and ``_098826_`` at (156.8, 134.7) um) to SLVT. Their
+pin shapes are the same in every flavour, and an OpenROAD session that
+swapped the same cell with ``swapMaster`` kept its nets' wires, but after
+the repair the 8 nets of those two cells had none: among them
+``net30278`` (14 pins) and ``net30275`` (13 pins), the nets with most of
+the router's 37 violations, each of which names one of them (record:
+run 14). The step that removed the
+wires was not found. The stage now compares each net's wire before and
+after the repair and names every net with unchanged pins that lost its
+wire (FLW-0979); such nets are routed with the changed ones. The hold repair keeps its buffers, which
 run 10's ECO inserted without this stop. The
 global-route estimate holds more wire capacitance than extraction, which
 makes setup repair cautious and hold repair optimistic. The hold margin is
@@ -331,7 +343,15 @@ resized drivers. With the two 28-pin tie nets ``spare_29_low`` and
 ``spare_35_low`` routed again, the router held 37 violations (15 shorts,
 12 end-of-line keep-outs) among 22 signal nets round those groups through
 the last 40 iterations of its second run (record: run 13, timing ECO
-routing). The cause of the lost access points is not known.
+routing). Run 14, which removed every signal wire after the same
+DRT-1231 and routed all signal nets again in the same session, ended with
+the same 37 markers at the same places after 64 iterations. A probe of the
+ECO found that the setup repair had left the 8 nets of two
+threshold-voltage-swapped cells without wires. Every one of the 37
+markers names one of 5 of those nets, and the router had to route them
+again in a packed area (section 5). Why the full reroute met the same markers is not
+known; every router run in one session reused the pin access of its
+first run (about 4,740 pins computed a run).
 
 Should the full run also end with violations, every signal net named in
 its marker report loses its wire, an incremental global route gives those
