@@ -349,9 +349,8 @@ the same 37 markers at the same places after 64 iterations. A probe of the
 ECO found that the setup repair had left the 8 nets of two
 threshold-voltage-swapped cells without wires. Every one of the 37
 markers names one of 5 of those nets, and the router had to route them
-again in a packed area (section 5). Why the full reroute met the same markers is not
-known; every router run in one session reused the pin access of its
-first run (about 4,740 pins computed a run).
+again in a packed area (section 5). Why the full reroute met the same markers at
+the same places is not known.
 
 Should the full run also end with violations, every signal net named in
 its marker report loses its wire, an incremental global route gives those
