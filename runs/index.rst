@@ -27,6 +27,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 10     473db90+  Clean checkout, ECO, release  +2.3    0.0     +6.1     0         0       11,745
 12     d7f3912   Clean checkout, ECO stopped   +0.6    0.0     -2.1     0         0       .
 13     ea0478b+  Clean checkout, ECO unrouted  +0.6    0.0     -2.1     0         0       .
+14     036712d   Run 13's flow, ECO rerouted   +0.6    0.0     -2.1     0         37      .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -83,3 +84,10 @@ checkout (marked ea0478b+). Its figures are read as run 12's are. Both
 ECOs mended setup and hold on their own reading, the first one slew as
 well, and both stopped in routing round two spare groups (record: run 13, timing ECO repaired, ECO
 routing open).
+Run 14 is ``make signoff`` in run 13's checkout at commit 036712d, with
+every flow stage reused from run 13 by its key and the ECO's full reroute
+after a failed incremental one; its figures are read as run 12's are, and
+its DRC column holds the router's markers at the end of the full reroute,
+the same 37 as run 13's. Two probes found that the setup repair's
+threshold-voltage swaps had left 8 nets without wires (record: run 14,
+full ECO reroute, and the nets the repair lost).
