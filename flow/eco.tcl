@@ -523,18 +523,21 @@ lappend route_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
 # The first run is incremental: only the nets whose pins changed are routed
 # again. The router can stop in it (DRT-1231) on a pin of a net that the
-# ECO did not touch, or end with violations between the rerouted nets and
-# wires that it kept. On run 13 it stopped on the D pins of two spare flops
-# 50 um from every changed cell; with those two 28-pin tie nets routed
-# again, it held 37 violations among 22 signal nets round the spare groups
-# through the last 40 of its 64 iterations. After a failed incremental run
-# the stage therefore removes the wire of every signal net and routes them
-# all again on their global-route guides, as the route stage's second pass
-# does. Clock nets keep their wires, since the trunks are routed apart
-# (Kiewa-MQD layout checks, section 5.4), as do supply and special nets.
-# Should that run end with violations too, the signal nets named in them
-# lose their wires, get new guides from an incremental global route, and
-# the routing is run again, up to ECO_ROUTE_ATTEMPTS runs in all.
+# ECO did not touch: on runs 13 to 15 on the D pins of spare flops
+# spare_29_0 and spare_35_0, whose tie nets the route stage had routed and
+# a fresh router session finds without an access point. The wires of the
+# nets named are removed and the run repeated, still incremental (FLW-0998),
+# as the help topic closing of the sign-off command gives for ASAP7. When
+# an incremental run ends with violations, the wire of every signal net is
+# removed and all signal nets are routed again on their global-route
+# guides, as the route stage's second pass does (FLW-0982). Clock nets keep
+# their wires, since the trunks are routed apart (Kiewa-MQD layout checks,
+# section 5.4), as do supply and special nets. Should that run end with
+# violations too, the signal nets named in them lose their wires, get new
+# guides from an incremental global route, and the routing is run again,
+# up to ECO_ROUTE_ATTEMPTS runs in all. On run 13 the repair had left 8
+# nets without wires (FLW-0979 now names such nets), and both the
+# incremental and the full run held 37 violations on them (run 14).
 proc eco_remove_wire {net} {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
     return 0
@@ -619,7 +622,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
     error "Detailed routing failed on attempt $attempt: $message"
   }
-  set names {}
   foreach {match pin_name} $pins {
     set iterm [$block findITerm $pin_name]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
@@ -630,16 +632,10 @@ for {set attempt 1} {1} {incr attempt} {
     if {$net eq "NULL"} {
       utl::error FLW 997 "DRT-1231 names $pin_name, which is on no net"
     }
-    if {$full_route} {
-      eco_remove_wire $net
-      utl::warn FLW 998 "Routing again without the wire of [$net getName] (DRT-1231 on $pin_name)"
-    } else {
-      lappend names $pin_name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-  }
-  if {!$full_route} {
-    eco_remove_signal_wires $block "DRT-1231 on [join [lsort -unique $names] {, }]"
-    set full_route 1
+    utl::warn FLW 998 "Routing again without the wire of [$net getName] (DRT-1231 on $pin_name)"
   }
 }
 
