@@ -36,9 +36,11 @@ makes the repair in the following order.
    new and changed cells are legalized, and are unlocked afterwards.
 6. The wires of the nets whose pins were added, removed, moved or reshaped
    are removed. The incremental global route is closed and the detailed
-   router routes those nets. If that incremental run stops with DRT-1231
-   or ends with violations, every signal net loses its wire and is routed
-   again on its guides, clock nets keeping theirs (section 6).
+   router routes those nets. If that run stops with DRT-1231, the nets
+   named lose their wires and the incremental run is repeated; if an
+   incremental run ends with violations, every signal net loses its wire
+   and is routed again on its guides, clock nets keeping theirs
+   (section 6).
 7. Fill is placed again, supplies are connected and checked, and the result
    is written as ``6_1_fill.odb``.
 8. The result is extracted, the constraints are read again and the timing
@@ -325,37 +327,38 @@ Status 124    Session over ``ECO_TIME_LIMIT``
 When the router leaves violations, the database is written as
 ``6_1_fill-failed.odb`` for inspection. The first routing run is
 incremental: only the nets whose pins changed have lost their wires. When
-it stops with DRT-1231 (a pin without an access point), or ends with
-violations, the wire of every signal net is removed and all signal nets
-are routed again on the guides that the global route left in the
-database, as the route stage's second pass routes them (FLW-0982 gives
-the number of wires removed and kept). Clock, supply and special nets keep
-their wires, since the trunks are routed apart (Kiewa-MQD layout checks,
-section 5.4). The help topic ``closing`` of the sign-off command reports
-both steps on another ASAP7 block: the wires of the nets named in
-DRT-1231 removed, which routed there, and every wire removed with the
-guides kept, which routed in 20 minutes with slack within 7 ps.
-On run 13 the first step did not serve. The router met DRT-1231 on
-``spare_29_0/D`` and ``spare_35_0/D`` in its second iteration, in the ECO
-with the slew resizing and in the ECO without it, on nets that it had not
-touched. The groups lie near (167, 110) and (167, 132) um, 50 um from the
-resized drivers. With the two 28-pin tie nets ``spare_29_low`` and
-``spare_35_low`` routed again, the router held 37 violations (15 shorts,
-12 end-of-line keep-outs) among 22 signal nets round those groups through
-the last 40 iterations of its second run (record: run 13, timing ECO
-routing). Run 14, which removed every signal wire after the same
-DRT-1231 and routed all signal nets again in the same session, ended with
-the same 37 markers at the same places after 64 iterations. A probe of the
-ECO found that the setup repair had left the 8 nets of two
-threshold-voltage-swapped cells without wires. Every one of the 37
-markers names one of 5 of those nets, and the router had to route them
-again in a packed area (section 5). Why the full reroute met the same markers at
-the same places is not known.
+it stops with DRT-1231 (a pin without an access point), the wires of the
+nets named are removed as well (FLW-0998) and the incremental run is
+repeated. When an incremental run ends with violations, the wire of every
+signal net is removed and all signal nets are routed again on the guides
+that the global route left in the database, as the route stage's second
+pass routes them (FLW-0982 gives the number of wires removed and kept).
+Clock, supply and special nets keep their wires, since the trunks are
+routed apart (Kiewa-MQD layout checks, section 5.4). The help topic
+``closing`` of the sign-off command reports both steps on another ASAP7
+block: the wires of the nets named in DRT-1231 removed, which routed
+there, and every wire removed with the guides kept, which routed in 20
+minutes with slack within 7 ps.
+
+On runs 13, 14 and 15 the router met DRT-1231 on ``spare_29_0/D`` and
+``spare_35_0/D`` in its second iteration, on nets that the ECO had not
+touched, also on run 15, where the repair changed no cell within 50 um of
+them. The groups lie near (167, 110) and (167, 132) um. On run 13, with
+the two 28-pin tie nets ``spare_29_low`` and ``spare_35_low`` routed
+again, the router held 37 violations (15 shorts, 12 end-of-line
+keep-outs) among 22 signal nets round those groups through the last 40
+iterations of its second run (record: run 13, timing ECO routing). Run 14,
+which removed every signal wire after the same DRT-1231 and routed all
+signal nets again in the same session, ended with the same 37 markers at
+the same places after 64 iterations. A probe of the ECO found that the
+setup repair had left the 8 nets of two threshold-voltage-swapped cells
+without wires. Every one of the 37 markers names one of 5 of those nets,
+and the router had to route them again in a packed area (section 5). Why
+the full reroute met the same markers at the same places is not known.
 
 Should the full run also end with violations, every signal net named in
 its marker report loses its wire, an incremental global route gives those
-nets new guides, and the routing is run again (FLW-0985); a DRT-1231 in a
-later run removes the named net's wire alone (FLW-0998). The stage makes
+nets new guides, and the routing is run again (FLW-0985). The stage makes
 at most ``ECO_ROUTE_ATTEMPTS`` routing runs in all. When the violations
 name only nets that keep their wires, the stage stops retrying. On run 09
 the two nets of the BUFx5 resized for slew (43 pins) ended with 13 shorts
