@@ -28,6 +28,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 12     d7f3912   Clean checkout, ECO stopped   +0.6    0.0     -2.1     0         0       .
 13     ea0478b+  Clean checkout, ECO unrouted  +0.6    0.0     -2.1     0         0       .
 14     036712d   Run 13's flow, ECO rerouted   +0.6    0.0     -2.1     0         37      .
+16     d902ec8   Run 13's flow, ECO, sign-off  +0.8    0.0     +7.0     0         0       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -91,3 +92,10 @@ its DRC column holds the router's markers at the end of the full reroute,
 the same 37 as run 13's. Two probes found that the setup repair's
 threshold-voltage swaps had left 8 nets without wires (record: run 14,
 full ECO reroute, and the nets the repair lost).
+Run 15, at commit 3778d72, was stopped when its ECO began the full reroute,
+and has no row. Run 16 is ``make signoff`` in run 13's checkout at commit
+d902ec8, with every flow stage reused from run 13 by its key, the ECO's
+setup margin at 0 ps and the DRT-1231 nets routed again incrementally. Its
+figures are sign-off's on the ECO's database, read as run 08's are: the
+ECO routed to 0 violations, and sign-off found no slew miss (record: run
+16, timing ECO routed, views and sign-off).

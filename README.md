@@ -15,7 +15,12 @@ repair buffers and 901 spare cells.
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. **The design is not signed off.** Run 10 is `make signoff` from a
+`runs/`. **The design is not signed off.** Run 16 (commit d902ec8, the flow
+stages of run 13's clean checkout of ea0478b reused by their keys, then the
+timing ECO, the views and the sign-off) met setup, hold and slew at every
+corner and passed LVS, routing, power, IR drop and clocks; its drc and
+mutants checks and the own checks had not ended when it was recorded, so
+it has no verdict yet (record: run 16). Run 10 is `make signoff` from a
 clean checkout of commit 473db90 to the final stage, then the timing ECO,
 the hand-off views, the sign-off and the release run in the same checkout
 at the commits named in its record. Its sign-off gave SIGNOFF OPEN: 28
@@ -26,15 +31,15 @@ fails.
 |---|---|---|---|
 | Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | 459a76d, run 10, `signoff` bench `test=workload` |
 | Latency, conflict-free entry | at most 14 cycles | 11 | 459a76d, run 10, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +2.3 ps (func); shift +897 ps | 459a76d, run 10, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | +6.1 ps at FF, +22.5 ps at SS | 459a76d, run 10, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | 9 pins over 160 ps at SS, worst 171.8 ps; TT and FF met (worst 159.8 ps at TT) | 459a76d, run 10, `signoff` electrical |
+| Setup, every mode, SS | WNS 0 | +0.8 ps (func); shift +897.5 ps | d902ec8, run 16, `signoff` slack (run 10: +2.3 ps) |
+| Hold, every mode, FF and SS | 0 | +7.0 ps at FF, +23.1 ps at SS | d902ec8, run 16, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 137.0 at TT, 132.3 at FF | d902ec8, run 16, `signoff` electrical (run 10: 9 pins over at SS) |
 | Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,504 routed (no fill or taps) | 459a76d, run 10 |
 | Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | 459a76d, run 10, `signoff` goals |
 | Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | bb0f1a6, run 10, `make check-outline` |
 | Outline aspect | at most 1.3 | 1.099 | bb0f1a6, run 10, `make check-outline` |
 | SLVT share | at most 35% of cells | 4.1% | bb0f1a6, run 10, `make check-slvt` |
-| Router violations | 0 | 0 (flow and timing ECO) | 459a76d, run 10, `signoff` routing |
+| Router violations | 0 | 0 (flow and timing ECO) | d902ec8, run 16, `signoff` routing |
 | DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | 459a76d, run 10, `signoff` drc, lvs |
 | clk_core skew | 80 ps | 50.4 ps at SS, 30.2 ps at FF, extracted, SRAM clock pins included | bb0f1a6, run 10, `make check-skew` |
 | Clock slew, register pins, TT | 60 ps | 56.9 ps | 459a76d, run 10, `signoff` clocks |
@@ -127,7 +132,9 @@ Its record check found the figures equal to `runs/signoff.csv`.
 The views were built from run 10's timing ECO database by `make views` and
 are listed in the following table. The LEF and the six Liberty files are
 committed in `views/`, and sign-off's rebuilt check holds them equal to the
-built ones. The others are built by `make views` and not committed.
+built ones. The others are built by `make views` and not committed. After the release, the
+committed LEF and Liberty files were replaced by run 16's (record: run 16);
+the release commit keeps run 10's.
 
 | View | File | Size |
 |---|---|---|
@@ -151,31 +158,21 @@ The open items at release are:
 
 ## Open items and known weaknesses
 
-- Slew at SS exceeds 160 ps on 9 pins on run 10, worst 171.8 ps at
-  `wire36613/A`; TT and FF are met. The pins lie on two nets: a BUFx5
-  driving 26 loads over 30 x 22 um and a BUFx3 driving a net 87 um long.
-  The flow's `repair_design` reads global-route estimates and did not see
-  them at its 35% margin. Every slew repair of the timing ECO rerouted those
-  nets, and the ECO's router left 13 to 19 violations on them, at the same
-  places after the neighbouring nets were routed again too, which points at
-  the access points of the loads' pins (record: run 10, section 2).
-  Threshold-voltage swaps that keep the wires leave 3 or 4 pins over.
-  Run 12 (commit d7f3912) repairs slew a second time after global
-  routing's timing repair and swaps the slew drivers' threshold voltage in
-  the timing ECO: before the ECO, sign-off's parasitics gave 2 pins over
-  at SS instead of 9 and setup +0.6 ps, but the ECO stopped in its setup
-  repair with RSZ-0074, so run 12 has no sign-off and run 10 remains the
-  release record (record: run 12, slew repair after global routing, ECO
-  stop). Run 13 (commit ea0478b) holds the ECO's setup repair to in-place
-  moves, which cleared RSZ-0074, and the ECO's driver resizing after the
-  swap left no pin over 160 ps on sign-off's parasitics. Its router then
-  stopped with DRT-1231 on two spare flops' D pins, with the resizing and
-  without it, and held 37 violations round those spare groups, so run 13
-  has no sign-off either (record: run 13, timing ECO repaired, ECO
-  routing open).
-- `make signoff` at HEAD stops in the timing ECO's routing (run 13). The
-  cause of the lost access points on `spare_29_0/D` and `spare_35_0/D` is
-  not yet known.
+- Slew at SS exceeded 160 ps on 9 pins on run 10 (worst 171.8 ps), which
+  release 1.0 carries. Run 16 meets the limit at every corner: the second
+  slew repair after global routing left 2 pins over before the ECO, and
+  the ECO swapped both BUFx3 drivers to SLVT and resized them (BUFx6f,
+  BUFx4). Two faults on the way are recorded: the ECO's setup repair,
+  with a 2 ps margin on a database already at +0.6 ps, swapped two OA21x2
+  cells whose 8 nets then had no wires and could not be routed clean
+  (runs 13 and 14; the margin is now 0 ps and such nets are named by
+  FLW-0979); and the router's DRT-1231 on `spare_29_0/D` and
+  `spare_35_0/D`, untouched spare flops, on every ECO from run 13 on,
+  passed by routing their tie nets again. Its cause is not known.
+- Run 16 has no sign-off verdict yet: its drc and mutants checks and the
+  own checks had not ended when it was recorded, `runs/signoff.csv` still
+  holds run 10's figures, and the integration notes and the views
+  document quote run 10. The committed views are run 16's.
 - The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
   on run 10 (1,806 on 6,652 in run 08). The route stage routes the trunks
   alone first and holds them while the rest is routed, and every exception
@@ -187,9 +184,6 @@ The open items at release are:
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
   holds among the trunks alone, and the join takes the rule off.
-- The timing ECO's router stops once with DRT-1231 on a spare flop's tie
-  net whenever its repair changes the nets of the slew misses, and routes
-  again without that net's wire.
 - The clock balance takes 1,177 buffers in run 10 (6,138 in run 08), against
   an aim of a few hundred, mostly on the ungated leaves, which lack the
   gate's delay. The tree builder adds 429 dummy loads.
