@@ -76,26 +76,38 @@ No pin was over its slew limit at any corner: the worst data slews were
 resized drivers' loads at TT and FF. The electrical check then failed on
 the pending slew row alone, which sign-off asked to remove (``nothing
 fails under the pending row kiewa_mqd:electrical:slew/*: remove the row``);
-the row is removed at the commit of this record. The sign-off's check
-lines as far as they were read when this record was written::
+the row is removed at the commit of this record. The sign-off ended::
 
   PASS  lvs          7 of 7 items passed
-  PASS  slack        42 of 42 items passed
   FAIL  electrical   13 of 14 items passed
-  PASS  power        4 of 4 items passed
+          fail pending/slew/*: nothing fails under the pending row kiewa_mqd:electrical:slew/*: remove the row
+  PASS  slack        42 of 42 items passed
   PASS  routing      6 of 6 items passed
-  PASS  ir           2 of 2 items passed
-  PASS  clocks       16 of 16 items passed
-  PASS  sdc          23 of 23 items passed
-  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF FAIL kiewa_mqd (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` wrote 15 figures to ``runs/signoff.csv``, committed with
+this record (setup 0.000835 ns, hold 0.006967 ns, power 64.221 mW). After
+the row was removed, ``signoff run signoff/kiewa_mqd.toml -D variant=eco
+--only electrical --out build/signoff/electrical`` in the same checkout
+gave ``PASS  electrical   13 of 13 items passed``. A full sign-off run
+with the row removed was not made, so run 16 has no SIGNOFF PASS.
+
+The chain went on to the SDC check and the own checks. The hand-off SDCs
+gave sign-off's slack within 0.7 ps at SS and FF (for example hold at FF
+6.903 ps against sign-off's 6.967 ps). The own checks gave aspect 1.099,
+starting utilization 52.96%, clk_core skew 49.7 ps at SS and 30.7 ps at
+FF, SLVT share 4.1% and the scan-shift simulation passing on 8 chains of
+10,965 flops; the trunk report failed with 444 segments, as in the views.
 
 3 Not run or not checked
 ========================
 
-The sign-off's remaining checks (drc, mutants and those that follow) and
-the own checks had not ended when this record was written, so the
-verdict of run 16 is not recorded here, and ``runs/signoff.csv`` is not
-renewed from it. The release run was not made. The figures of the
-integration notes and the hand-off document still come from run 10. The
-DRT-1231 on the spare flops' D pins was met again and passed by removing
-their tie nets' wires; its cause is not known.
+A full sign-off run after the pending slew row was removed, and the
+release run, were not made. The own checks that follow the scan-shift
+simulation (its bad case and the four-state simulation) had not ended
+when this record was written. The figures of the integration notes and
+the hand-off document still come from run 10. The DRT-1231 on the spare
+flops' D pins was met again and passed by routing their tie nets again;
+its cause is not known.

@@ -18,9 +18,11 @@ measured figure, with the commit and run that made it. Runs are recorded in
 `runs/`. **The design is not signed off.** Run 16 (commit d902ec8, the flow
 stages of run 13's clean checkout of ea0478b reused by their keys, then the
 timing ECO, the views and the sign-off) met setup, hold and slew at every
-corner and passed LVS, routing, power, IR drop and clocks; its drc and
-mutants checks and the own checks had not ended when it was recorded, so
-it has no verdict yet (record: run 16). Run 10 is `make signoff` from a
+corner. Its sign-off gave SIGNOFF FAIL with 28 checks passed, electrical
+failing only on the pending slew row, which no longer had a miss under it
+and is now removed; electrical alone, run again, passed 13 of 13. No full
+sign-off run has been made since, so the design has no SIGNOFF PASS. The
+own trunk report fails (record: run 16). Run 10 is `make signoff` from a
 clean checkout of commit 473db90 to the final stage, then the timing ECO,
 the hand-off views, the sign-off and the release run in the same checkout
 at the commits named in its record. Its sign-off gave SIGNOFF OPEN: 28
@@ -41,14 +43,14 @@ fails.
 | SLVT share | at most 35% of cells | 4.1% | bb0f1a6, run 10, `make check-slvt` |
 | Router violations | 0 | 0 (flow and timing ECO) | d902ec8, run 16, `signoff` routing |
 | DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | 459a76d, run 10, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 50.4 ps at SS, 30.2 ps at FF, extracted, SRAM clock pins included | bb0f1a6, run 10, `make check-skew` |
+| clk_core skew | 80 ps | 49.7 ps at SS, 30.7 ps at FF, extracted, SRAM clock pins included | d902ec8, run 16, `make check-skew` |
 | Clock slew, register pins, TT | 60 ps | 56.9 ps | 459a76d, run 10, `signoff` clocks |
 | Clock trunks on M6 and M7 | no exception | 444 exceptions on 60 of 1,521 trunk nets | bb0f1a6, run 10, `make trunk-report` |
 | Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | 459a76d, run 10, `signoff` ir |
 | Power, workload | | 64.2 mW, clock 7.6 mW | 459a76d, run 10, `signoff` power |
 | Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | 459a76d, run 10, `signoff` mutants |
 | Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | 459a76d, run 10, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, slew at SS open; SIGNOFF FAIL as a release, 29 passed | 904b22a and 459a76d, run 10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failing on the stale pending slew row alone; electrical alone then 13 of 13 | d902ec8, run 16 (run 10: SIGNOFF OPEN; release 1.0: SIGNOFF FAIL, 29 passed) |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -169,10 +171,11 @@ The open items at release are:
   FLW-0979); and the router's DRT-1231 on `spare_29_0/D` and
   `spare_35_0/D`, untouched spare flops, on every ECO from run 13 on,
   passed by routing their tie nets again. Its cause is not known.
-- Run 16 has no sign-off verdict yet: its drc and mutants checks and the
-  own checks had not ended when it was recorded, `runs/signoff.csv` still
-  holds run 10's figures, and the integration notes and the views
-  document quote run 10. The committed views are run 16's.
+- Run 16's full sign-off failed only on the stale pending slew row; a
+  full `make signoff-run` with the row removed has not been made.
+  `runs/signoff.csv` holds run 16's figures; the integration notes and
+  the views document still quote run 10, and the committed views are
+  run 16's.
 - The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
   on run 10 (1,806 on 6,652 in run 08). The route stage routes the trunks
   alone first and holds them while the rest is routed, and every exception
