@@ -108,6 +108,15 @@ place-report: place
 	timeout --kill-after=60 1h $(FLOW_ORFS) run OR_ARGS=-gui \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_images.tcl RUN_LOG_NAME_STEM=3_place_images
 
+# Picture of the database signed off, for the README and run records
+ROUTED_IMAGE ?= $(FLOW_BUILD)/reports/asap7/kiewa_mqd/$(SIGNOFF_VARIANT)/kiewa_routed.png
+
+routed-image: $(SIGNOFF_STAGE)
+	timeout --kill-after=60 1h $(FLOW_ORFS) run FLOW_VARIANT=$(SIGNOFF_VARIANT) OR_ARGS=-gui \
+	  ROUTED_IMAGE=$(abspath $(ROUTED_IMAGE)) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image
+	@test -s $(ROUTED_IMAGE) || { echo "routed-image: $(ROUTED_IMAGE) was not written"; exit 1; }
+
 FLOW_CHECK_SDC      := constraints/kiewa_mqd_func.sdc constraints/kiewa_mqd_shift.sdc
 FLOW_CHECK_SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk
 FLOW_CHECK_GRADE    := constraints/kiewa_mqd_grade.tcl
