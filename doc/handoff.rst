@@ -96,7 +96,7 @@ Variable                   Default                                  Use
 =========================  =======================================  ===================================
 
 The sessions run one after another, so ``make views`` uses at most
-``VIEWS_THREADS`` threads. It took 19 minutes on run 10, most of it in the
+``VIEWS_THREADS`` threads. On run 17 it took 38 minutes, 29 of them in the
 three model sessions.
 
 3 Layout
@@ -151,7 +151,7 @@ M9                        No obstruction, since every M9 shape is a supply pin
 ========================  ===================================================================
 
 Within the strips the router's wires, via landings and patches reach in
-from the core in 214 places on run 10, some of them jogs of other nets
+from the core in 211 places on run 17, some of them jogs of other nets
 along the edge. The Tcl binding of the wire decoder cannot read the
 router's patches, so each piece is blocked across the whole depth of the
 strip, which covers a patch on the same track.
@@ -283,7 +283,7 @@ takes one setting after its own derates:
     }
 
 Without it the top's cell derate is applied to the model's clock-to-output
-arcs a second time, which on run 10 made the latest arcs of the ports shown
+arcs a second time, which on run 17 made the latest arcs of the ports shown
 in the comparison up to 48 ps later and the earliest up to 19 ps earlier at
 SS (section 4.4). The setup and hold arcs are checks, which a cell delay
 derate leaves alone.
@@ -304,7 +304,7 @@ missing from the model. The ports left out of the model (section 4.2) are
 named in the report. A third session times two copies of the model stacked
 north to south, the lower copy's ``pt_in`` on the upper copy's ``pt_out``
 with one clock at both, and adds the worst setup and hold slack of that
-pass-through path to the report. The results of run 10 at SS are given
+pass-through path to the report. The results of run 17 at SS are given
 below.
 
 ===========================  ===========  ===========  ==============  ================
@@ -435,24 +435,21 @@ Check                    Spoiled view                                        Ite
 11 Status
 =========
 
-The views were last built by ``make views`` from the routed database of
-run 10's timing ECO (flow variant ``eco``). Every view and every check
-passed but the trunk report, which fails its check (444 exceptions on 1,521
-trunk nets) and is left out, so ``make views`` ended with a failure, as it
-must while a check fails. ``make views-commit`` then copied the LEF and the
-six Liberty files to ``views/``, where they were committed, and the
-sign-off run of run 10 found them equal to those in ``build/views``
-(``rebuilt``, 7 of 7 items). A later ``make views-sdc-check`` deleted and
-began to write the SDCs again and was stopped in that step, so both SDCs
-were written once more by ``make views-sdc``, and the trunk step was
-repeated by ``make views-trunk``, which failed as before.
-``make views-check`` then found every view present but the trunk report.
-Once the sign-off run had ended, ``make views-sdc-check`` was run again. It
-wrote both SDCs once more and passed in both modes at SS and FF. The
-results of the checks are given below.
+The views were last built by ``make views`` as the first step of run 17,
+which is ``make signoff`` at commit 5459293. Its database is that of run
+16's timing ECO (flow variant ``eco``), reused by its content key. Every
+view and every check passed but the trunk report, which fails its check
+(444 exceptions on 1,521 trunk nets) and is left out, so ``make views``
+ended with a failure, as it must while a check fails. ``make views-commit``
+was not run on run 17. The files under ``views/`` are those committed from
+run 16's build of the same database, and the sign-off run of run 17 found
+them equal to those in ``build/views`` (``rebuilt``, 7 of 7 items). Once
+the sign-off run had ended, ``make views-sdc-check`` wrote both SDCs once
+more and passed in both modes at SS and FF. ``make views-check`` was not
+run. The results of the checks are given below.
 
 ========================  ===================================================================
-Check                     Run 10
+Check                     Run 17
 ========================  ===================================================================
 Abstract                  1,233 ports equal to the database's, 21,706 M8 supply shapes
                           pinned or obstructed, 288 pass-through bits at one x, every pin
@@ -462,21 +459,21 @@ Stream                    1,707 pin shapes drawn, no metal outside pins and obst
 Models, SS                Setup -0.6 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
                           -0.3 to +0.1 ps against the block, over 1,000 input and 1,450
                           output arcs
-Models, FF                Setup -0.7 to +0.5 ps, hold -0.6 to +0.6 ps, clock to output
+Models, FF                Setup -0.7 to +0.5 ps, hold -0.5 to +0.6 ps, clock to output
                           -0.4 to +0.1 ps against the block
-Stacked copies            Pass-through slack 678.8 ps setup and 102.5 ps hold at SS,
-                          943.9 ps and 56.8 ps at FF
+Stacked copies            Pass-through slack 682.5 ps setup and 102.5 ps hold at SS,
+                          942.8 ps and 56.8 ps at FF
 Netlist                   ``kiewa_mqd.v`` equal to ``6_final.v`` of the ``eco`` variant
-SDC ``func``              Setup 2.706 ps at SS against sign-off's 2.321 ps, hold 6.389 ps
-                          at FF against 6.143 ps, at most 0.434 ps apart
-SDC ``shift``             Setup 897.446 ps at SS against 897.061 ps, hold 6.389 ps at FF
-                          against 6.143 ps, at most 0.434 ps apart
-Bad cases                 Not run on run 10. On run 08 each of the three checks failed on
-                          its spoiled views
+SDC ``func``              Setup 0.835 ps at SS against sign-off's 0.835 ps, hold 6.903 ps
+                          at FF against 6.967 ps, at most 0.660 ps apart
+SDC ``shift``             Setup 896.939 ps at SS against 897.514 ps, hold 6.903 ps at FF
+                          against 6.967 ps, at most 0.660 ps apart
+Bad cases                 ``make views-check-bad`` was not run on run 17's views. On run
+                          08 each of the three checks failed on its spoiled views
 Trunk report              Failed, with 444 exceptions on 1,521 trunk nets
 ========================  ===================================================================
 
-Run 10's timing ECO was routed to 0 router violations, but the block is
-not signed off, because slew at SS exceeds 160 ps on 9 pins (worst
-171.8 ps) and the trunk report finds 444 exceptions. The final views will
-be built from the database of the run that signs off.
+Run 17's sign-off found 0 router violations and every slew within 160 ps
+(worst 149.1 ps at SS), and gave SIGNOFF PASS with 29 checks passed. The
+block's own trunk report still finds 444 exceptions, and that rule of the
+layout checks stays open.

@@ -12,15 +12,17 @@ east edge, and passes the 288-bit execution-report bus from its north edge
 to its south edge, so that copies stacked north to south form one bus. The
 views are described in Kiewa-MQD hand-off views.
 
-Every figure below is from run 10, the routed database of the timing ECO
-(flow variant ``eco``) from which the views were built, and is marked with
-the check or view that gave it. A figure that run 10 did not measure is
-that of run 08 and is marked so. Run 10 was routed to 0 router violations,
-but the block is not signed off, because slew at SS exceeds 160 ps on 9
-pins and the trunk report finds 444 exceptions. The figures will therefore
-be replaced by those of the run that signs off. The functional clock is
-``clk_core`` at 805.66 MHz (1,241.2 ps), and the timing figures carry the
-long-life grade.
+Every figure below is from run 17 and is marked with the check or view
+that gave it. Run 17 is ``make signoff`` at commit 5459293. It reused the
+flow stages and the timing ECO (flow variant ``eco``) of run 16 by their
+content keys, so its routed database is that of run 16's timing ECO, and it
+built the views from that database before sign-off. A figure that run 17
+did not measure is that of run 08 and is marked so. Run 17's sign-off found
+0 router violations and gave SIGNOFF PASS with 29 checks passed. Slew is
+within 160 ps at every corner (worst 149.1 ps at SS). The block's own trunk
+report still finds 444 exceptions, and that rule of the layout checks stays
+open. The functional clock is ``clk_core`` at 805.66 MHz (1,241.2 ps), and
+the timing figures carry the long-life grade.
 
 2 Placement
 ===========
@@ -34,8 +36,8 @@ section 13). Its figures are given in the following table.
 ==========================  ==============================  ==========================
 Item                        Value                           Source
 ==========================  ==============================  ==========================
-Outline (LEF size)          208.738 x 229.412 um            Abstract, run 10
-Core                        206.712 x 227.070 um, from      Sign-off report, run 10,
+Outline (LEF size)          208.738 x 229.412 um            Abstract, run 17
+Core                        206.712 x 227.070 um, from      Sign-off report, run 17,
                             (1.026, 1.080) um               origin of run 08
 Ring between core and edge  1.026 um west, 1.000 um east,   Sign-off report, run 08
                             1.080 um south, 1.262 um north
@@ -58,11 +60,12 @@ tracks only with the origins given above.
 
 The block needs no keep-out outside its outline. Its ring of 1.0 to 1.26 um
 holds no cells, but the router's wires run in it on M2 to M6, some within
-0.03 um of the edge. The abstract blocks M1 to M7 over the whole outline
-except 0.24 um strips along the edges that carry pins on that layer, where
-the top reaches the pins from outside, and blocks every piece of wiring that
+0.03 um of the edge on run 08's database. Run 17 did not measure this
+distance. The abstract blocks M1 to M7 over the whole outline except
+0.24 um strips along the edges that carry pins on that layer, where the top
+reaches the pins from outside, and blocks every piece of wiring that
 reaches into those strips. The stream check found no metal of the block
-outside the abstract's pins and obstructions (run 10), so the top's own
+outside the abstract's pins and obstructions (run 17), so the top's own
 spacing to the abstract keeps it clear of the block. M8 is blocked under
 the M9 straps. Top routing on M8 and M9 may cross the block elsewhere,
 clear of the supply pins.
@@ -81,8 +84,8 @@ leaves a gap of 0.028 um that the top closes with an M5 piece on each of the
 -----------
 
 Every pin is 0.24 um deep from the edge. West and east pins alternate
-between M4 and M6 along the edge. The pins are listed by edge in the
-following table.
+between M4 and M6 along the edge. The pins of run 17's abstract are listed
+by edge in the following table.
 
 =====  =======================================  =====  ======  ====================
 Edge   Ports, north to south or west to east    Pins   Layers  Span (um)
@@ -113,15 +116,15 @@ bus by 2n cycles.
 Bit ``i`` of ``pt_in`` and bit ``i`` of ``pt_out`` lie at the same x, so that
 the bits of abutted copies meet. The abstract check compared the x range of
 all 288 pairs, in the abstract and in the routed database, and found them
-equal (run 10). The pass-through path between two abutted copies, timed on
+equal (run 17). The pass-through path between two abutted copies, timed on
 the models with both clock pins reaching the edge at once, is given in the
 following table.
 
 ======  ==========  ==========  =======================================
 Corner  Setup (ps)  Hold (ps)   Source
 ======  ==========  ==========  =======================================
-SS      678.8       102.5       Two copies on the models, run 10
-FF      943.9       56.8        Two copies on the models, run 10
+SS      682.5       102.5       Two copies on the models, run 17
+FF      942.8       56.8        Two copies on the models, run 17
 ======  ==========  ==========  =======================================
 
 The figures take the mode's uncertainty (37 ps for setup, 8 ps for hold)
@@ -138,8 +141,8 @@ copy's.
 
 The block's supply pins are its M9 straps, which run north to south over
 the core. M8 straps over the SRAMs join the M9 straps inside the block and
-are also pins, but the top connects to the M9 straps. The straps are given
-in the following table, for R0.
+are also pins, but the top connects to the M9 straps. The straps of run
+17's abstract are given in the following table, for R0.
 
 ======  =====  ============  =========================  ====================
 Net     Count  Width (um)    x of the west edge (um)    y (um)
@@ -166,9 +169,9 @@ drops of the two levels add, are given in the following table.
 ================================  ================  ================  ==========================
 Item                              VDD               VSS               Source
 ================================  ================  ================  ==========================
-Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 10
-Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 10
-Block drop                        0.69% (4.82 mV)   0.64% (4.45 mV)   Sign-off ir, run 10
+Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 17
+Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 17
+Block drop                        0.69% (4.82 mV)   0.64% (4.45 mV)   Sign-off ir, run 17
 Left to the top                   1.81%             1.86%             2.5% less the block drop
 ================================  ================  ================  ==========================
 
@@ -191,16 +194,16 @@ early derate on the earliest figure and its late derate on the latest.
 =========  ======  =============  =============  ===========================
 Clock      Corner  Earliest (ps)  Latest (ps)    Source
 =========  ======  =============  =============  ===========================
-clk_core   SS      240.4          339.6          Model ``kiewa_mqd_ss.lib``,
-                                                 run 10
-clk_core   FF      153.8          213.5          Model ``kiewa_mqd_ff.lib``,
-                                                 run 10
-hclk       SS      111.9          160.6          Model, run 10
-hclk       FF      67.0           99.8           Model, run 10
+clk_core   SS      241.0          339.6          Model ``kiewa_mqd_ss.lib``,
+                                                 run 17
+clk_core   FF      153.9          214.1          Model ``kiewa_mqd_ff.lib``,
+                                                 run 17
+hclk       SS      111.9          160.8          Model, run 17
+hclk       FF      67.1           99.9           Model, run 17
 =========  ======  =============  =============  ===========================
 
-On run 10 the latest ``clk_core`` arrival is at a register and not at an
-SRAM clock pin, at SS and at FF (``make check-skew`` on run 10). The models
+On run 17, ``make check-skew`` found the latest ``clk_core`` arrival at a
+register and not at an SRAM clock pin, at SS and at FF. The models
 give the figures at slews of 10 to 90 ps.
 
 4.2 Mean arrival
@@ -214,13 +217,13 @@ below.
 =========  ==================  ==================  ==========================
 Clock      Mean at SS (ps)     Mean at FF (ps)     Source
 =========  ==================  ==================  ==========================
-clk_core   306.6               186.0               Sign-off clocks, run 10
-hclk       140.5               81.6                Sign-off clocks, run 10
+clk_core   306.9               186.2               Sign-off clocks, run 17
+hclk       140.4               81.5                Sign-off clocks, run 17
 =========  ==================  ==================  ==========================
 
-Every register on a ``clk_core`` port path lies within 21.5 ps of the mean at
-SS, and every one on an ``hclk`` port path within 12.2 ps (sign-off clocks,
-run 10). The top balances its tree so that its launching and capturing
+Every register on a ``clk_core`` port path lies within 21.4 ps of the mean at
+SS, and every one on an ``hclk`` port path within 12.1 ps (sign-off clocks,
+run 17). The top balances its tree so that its launching and capturing
 registers see the edge when the block's registers see it on average, that
 is this mean after the edge at the input of the assumed driver. ``hclk`` is
 asynchronous to ``clk_core``, and the top must not time paths between them.
@@ -250,8 +253,8 @@ Ports                              Clock      func (ps)     shift (ps)
 
 The hand-off SDC states each budget as a ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at SS and FF together. On run 10 these are
-``u_apply.g_lane[0].q2_opening$_DFF_P_/CLK`` for ``clk_core`` and
+nearest the mean arrival at SS and FF together. On run 17 these are
+``u_parser.p1[39]$_DFF_P_/CLK`` for ``clk_core`` and
 ``u_ahb_slave.write_high[16]$_DFF_P_/CLK`` for ``hclk``. The drivers and
 loads stand as ``set_driving_cell`` and ``set_load``. A top that times the
 block through its models needs no budget, since it times its own paths to
@@ -338,10 +341,11 @@ Chain    Input           Output           Clock     Flops      Polarity
 7        ``scan_in[7]``  ``scan_out[7]``  hclk      292        Not inverted
 =======  ==============  ===============  ========  =========  =====================
 
-The lengths and polarities are those of the scan-shift simulation of run 10
-(Kiewa-MQD scan and reset simulations, section 1). ``scan_en`` is the scan
-enable of every scan flop and the test enable of every clock gate. In mode
-``func`` it must be held low. In mode ``shift`` it is a ``clk_core`` input
+The lengths and polarities, and the 16 flops outside the chains, are those
+of the scan-shift simulation of run 17 (Kiewa-MQD scan and reset
+simulations, section 1). ``scan_en`` is the scan enable of every scan flop
+and the test enable of every clock gate. In mode ``func`` it must be held
+low. In mode ``shift`` it is a ``clk_core`` input
 with a budget of 3,000 ps from the mean arrival, and its hold check stays.
 
 The scan pins lie on the west edge below the resend pins (section 2.3). The
@@ -367,7 +371,7 @@ rest on them are therefore estimates:
 - arcs whose paths pass through an SRAM, timed with the typical view at
   every corner and a derate of 1.144 late and 0.900 early,
 - the insertion delay to the SRAM clock pins, which load 25 fF each,
-- the power of the SRAMs (47.4 of 64.2 mW) and the static drop that follows
-  from it,
+- the power of the SRAMs (47.4 of 64.2 mW on run 17) and the static drop
+  that follows from it,
 - the stream, whose 13 SRAM instances refer to cells without shapes
   (Kiewa-MQD hand-off views, section 3.1).

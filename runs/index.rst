@@ -29,6 +29,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 13     ea0478b+  Clean checkout, ECO unrouted  +0.6    0.0     -2.1     0         0       .
 14     036712d   Run 13's flow, ECO rerouted   +0.6    0.0     -2.1     0         37      .
 16     d902ec8   Run 13's flow, ECO, sign-off  +0.8    0.0     +7.0     0         0       .
+17     5459293   Run 16's ECO, SIGNOFF PASS    +0.8    0.0     +7.0     0         0       11,748
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -99,3 +100,8 @@ setup margin at 0 ps and the DRT-1231 nets routed again incrementally. Its
 figures are sign-off's on the ECO's database, read as run 08's are: the
 ECO routed to 0 violations, and sign-off found no slew miss (record: run
 16, timing ECO routed, views and sign-off).
+Run 17 is ``make signoff`` in the same checkout at commit 5459293, after
+the pending slew row was removed, with every flow stage and the ECO reused
+by their keys. Its figures are sign-off's on run 16's ECO database, read as
+run 08's are, and it gave SIGNOFF PASS (record: run 17, full sign-off at
+SIGNOFF PASS).

@@ -9,48 +9,43 @@ grade, with 13 SRAM macros, at 805.66 MHz. The RTL synthesizes to about
 61,000 cells; the routed block holds about 81,500 with its clock tree,
 repair buffers and 901 spare cells.
 
-![Routed kiewa_mqd, run 10](runs/r10_routed.png)
+![Routed kiewa_mqd, run 17](runs/r17_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. **The design is not signed off.** Run 16 (commit d902ec8, the flow
-stages of run 13's clean checkout of ea0478b reused by their keys, then the
-timing ECO, the views and the sign-off) met setup, hold and slew at every
-corner. Its sign-off gave SIGNOFF FAIL with 28 checks passed, electrical
-failing only on the pending slew row, which no longer had a miss under it
-and is now removed; electrical alone, run again, passed 13 of 13. No full
-sign-off run has been made since, so the design has no SIGNOFF PASS. The
-own trunk report fails (record: run 16). Run 10 is `make signoff` from a
-clean checkout of commit 473db90 to the final stage, then the timing ECO,
-the hand-off views, the sign-off and the release run in the same checkout
-at the commits named in its record. Its sign-off gave SIGNOFF OPEN: 28
-checks passed, and the one open check is slew at SS. The own trunk report
-fails.
+`runs/`. Run 17 (`make signoff` at commit 5459293) reused the flow stages
+of run 13's clean checkout of ea0478b and run 16's timing ECO by their
+content keys, built the views and ran the sign-off on that database. **The
+sign-off command gave SIGNOFF PASS** with 29 checks passed, setup, hold and
+slew met at every corner (record: run 17). The trunk rule of the
+specification, which the sign-off command does not judge and the project's
+own trunk report checks, is not met (444 exceptions), so `make signoff`
+ends with a failure and that rule stays open in `signoff/pending`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | 459a76d, run 10, `signoff` bench `test=workload` |
-| Latency, conflict-free entry | at most 14 cycles | 11 | 459a76d, run 10, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +0.8 ps (func); shift +897.5 ps | d902ec8, run 16, `signoff` slack (run 10: +2.3 ps) |
-| Hold, every mode, FF and SS | 0 | +7.0 ps at FF, +23.1 ps at SS | d902ec8, run 16, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 137.0 at TT, 132.3 at FF | d902ec8, run 16, `signoff` electrical (run 10: 9 pins over at SS) |
-| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,504 routed (no fill or taps) | 459a76d, run 10 |
-| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | 459a76d, run 10, `signoff` goals |
-| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | bb0f1a6, run 10, `make check-outline` |
-| Outline aspect | at most 1.3 | 1.099 | bb0f1a6, run 10, `make check-outline` |
-| SLVT share | at most 35% of cells | 4.1% | bb0f1a6, run 10, `make check-slvt` |
-| Router violations | 0 | 0 (flow and timing ECO) | d902ec8, run 16, `signoff` routing |
-| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | 459a76d, run 10, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 49.7 ps at SS, 30.7 ps at FF, extracted, SRAM clock pins included | d902ec8, run 16, `make check-skew` |
-| Clock slew, register pins, TT | 60 ps | 56.9 ps | 459a76d, run 10, `signoff` clocks |
-| Clock trunks on M6 and M7 | no exception | 444 exceptions on 60 of 1,521 trunk nets | bb0f1a6, run 10, `make trunk-report` |
-| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | 459a76d, run 10, `signoff` ir |
-| Power, workload | | 64.2 mW, clock 7.6 mW | 459a76d, run 10, `signoff` power |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | 459a76d, run 10, `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | 459a76d, run 10, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failing on the stale pending slew row alone; electrical alone then 13 of 13 | d902ec8, run 16 (run 10: SIGNOFF OPEN; release 1.0: SIGNOFF FAIL, 29 passed) |
+| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | 5459293, run 17, `signoff` bench `test=workload` |
+| Latency, conflict-free entry | at most 14 cycles | 11 | 5459293, run 17, `signoff` bench |
+| Setup, every mode, SS | WNS 0 | +0.8 ps (func); shift +897.5 ps | 5459293, run 17, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | +7.0 ps at FF, +23.1 ps at SS | 5459293, run 17, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 137.0 at TT, 132.3 at FF | 5459293, run 17, `signoff` electrical (run 10: 9 pins over at SS) |
+| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,515 routed (no fill or taps) | 5459293, run 17 |
+| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | 5459293, run 17, `signoff` goals |
+| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | 5459293, run 17, `make check-outline` |
+| Outline aspect | at most 1.3 | 1.099 | 5459293, run 17, `make check-outline` |
+| SLVT share | at most 35% of cells | 4.1% | 5459293, run 17, `make check-slvt` |
+| Router violations | 0 | 0 (flow and timing ECO) | 5459293, run 17, `signoff` routing |
+| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | 5459293, run 17, `signoff` drc, lvs |
+| clk_core skew | 80 ps | 49.7 ps at SS, 30.7 ps at FF, extracted, SRAM clock pins included | 5459293, run 17, `make check-skew` |
+| Clock slew, register pins, TT | 60 ps | 58.4 ps | 5459293, run 17, `signoff` clocks |
+| Clock trunks on M6 and M7 | no exception | **not met**: 444 exceptions on 60 of 1,521 trunk nets | 5459293, run 17, `make trunk-report` |
+| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | 5459293, run 17, `signoff` ir |
+| Power, workload | | 64.2 mW, clock 7.6 mW | 5459293, run 17, `signoff` power |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | 5459293, run 17, `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | 5459293, run 17, `signoff` coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 5459293, run 17 (run 16: SIGNOFF FAIL on the stale slew row; release 1.0: SIGNOFF FAIL) |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -99,11 +94,12 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
-| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 10 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record` from a clean checkout. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv`. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
+| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 17 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv`. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
 | `make eco` | Timing ECO on the routed database with the sign-off command's parasitics of it, written as flow variant `eco`; it swaps and then resizes the drivers of slew misses, and mends setup and hold (Kiewa-MQD timing ECO) |
 | `make own-checks` | Skew, outline, SLVT share, trunk report, scan-shift and four-state simulations, with their bad cases |
 | `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
 | `make place-report` | Placed timing by unit, congestion and pictures |
+| `make routed-image` | Picture of the signed-off routed database (the one above) into `build/flow/reports` |
 | `make model` | Murphi models, outside CI |
 
 ## Documents
@@ -161,9 +157,9 @@ The open items at release are:
 ## Open items and known weaknesses
 
 - Slew at SS exceeded 160 ps on 9 pins on run 10 (worst 171.8 ps), which
-  release 1.0 carries. Run 16 meets the limit at every corner: the second
-  slew repair after global routing left 2 pins over before the ECO, and
-  the ECO swapped both BUFx3 drivers to SLVT and resized them (BUFx6f,
+  release 1.0 carries. Runs 16 and 17 meet the limit at every corner: the
+  second slew repair after global routing left 2 pins over before the ECO,
+  and the ECO swapped both BUFx3 drivers to SLVT and resized them (BUFx6f,
   BUFx4). Two faults on the way are recorded: the ECO's setup repair,
   with a 2 ps margin on a database already at +0.6 ps, swapped two OA21x2
   cells whose 8 nets then had no wires and could not be routed clean
@@ -171,13 +167,11 @@ The open items at release are:
   FLW-0979); and the router's DRT-1231 on `spare_29_0/D` and
   `spare_35_0/D`, untouched spare flops, on every ECO from run 13 on,
   passed by routing their tie nets again. Its cause is not known.
-- Run 16's full sign-off failed only on the stale pending slew row; a
-  full `make signoff-run` with the row removed has not been made.
-  `runs/signoff.csv` holds run 16's figures; the integration notes and
-  the views document still quote run 10, and the committed views are
-  run 16's.
+- Setup at SS is met by 0.8 ps and hold at FF by 7.0 ps. Flat timing of
+  the gateway top, with the block's netlist and SPEF, has not been run, so
+  how much of the hold margin is left there is not known.
 - The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
-  on run 10 (1,806 on 6,652 in run 08). The route stage routes the trunks
+  on runs 10 and 17 (1,806 on 6,652 in run 08). The route stage routes the trunks
   alone first and holds them while the rest is routed, and every exception
   comes from that trunk pass: 0.13 um M5 jogs with V5 vias where an M6
   trunk steps aside at the power grid's via stacks, M4 steps beside them,
@@ -199,7 +193,7 @@ The open items at release are:
 - Twelve flops of the AHB slave take `hresetn` as an asynchronous reset
   since the DR-19 fix and are on no scan chain, since the kit has no scan
   flop with an asynchronous reset; with the four reset synchronizer stages,
-  16 flops are outside scan on run 10.
+  16 flops are outside scan on run 17.
 - The scan-shift simulation is zero-delay and uses the kit's RVT models for
   the LVT and SLVT cells. The four-state simulation runs on Yosys's
   conversion of the RTL, in which every `if` becomes a multiplexer, so it
