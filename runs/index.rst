@@ -30,6 +30,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 14     036712d   Run 13's flow, ECO rerouted   +0.6    0.0     -2.1     0         37      .
 16     d902ec8   Run 13's flow, ECO, sign-off  +0.8    0.0     +7.0     0         0       .
 17     5459293   Run 16's ECO, SIGNOFF PASS    +0.8    0.0     +7.0     0         0       11,748
+18     b5f9537   Release 1.1, SIGNOFF PASS     +0.8    0.0     +7.0     0         0       11,748
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -105,3 +106,6 @@ the pending slew row was removed, with every flow stage and the ECO reused
 by their keys. Its figures are sign-off's on run 16's ECO database, read as
 run 08's are, and it gave SIGNOFF PASS (record: run 17, full sign-off at
 SIGNOFF PASS).
+Run 18 is ``make signoff`` and the release run at commit b5f9537, in the
+same checkout with the same reuse, and both gave SIGNOFF PASS (record: run
+18, release 1.1).

@@ -87,7 +87,7 @@ on the placed database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 17.8 minutes on a clean clone with an empty HOME (commit 7523bbc).
+It took 29 minutes on a clean clone with an empty HOME (commit b5f9537), beside a sign-off run.
 
 Other targets:
 
@@ -119,20 +119,17 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 - Kiewa-MQD sequence and issue models
 - Kiewa-MQD run log
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is commit 459a76d, whose views and sign-off record come from
-run 10 (record: run 10, timing ECO in the chain and release 1.0). **The
-design is not signed off.** The release run, `signoff run
-signoff/kiewa_mqd.toml --release` at that commit, gave SIGNOFF FAIL with
-29 checks passed: a release allows no open item, and slew at SS stands open.
-Its record check found the figures equal to `runs/signoff.csv`.
-The views were built from run 10's timing ECO database by `make views` and
-are listed in the following table. The LEF and the six Liberty files are
-committed in `views/`, and sign-off's rebuilt check holds them equal to the
-built ones. The others are built by `make views` and not committed. After the release, the
-committed LEF and Liberty files were replaced by run 16's (record: run 16);
-the release commit keeps run 10's.
+Version 1.1 is commit b5f9537 (tag v1.1). At that commit `make signoff`
+(run 18, every flow stage and the timing ECO reused by their content keys
+from runs 13 and 16) gave SIGNOFF PASS with 29 checks passed, and `signoff
+run signoff/kiewa_mqd.toml --release` gave **SIGNOFF PASS** with 30 checks
+passed, its record check finding the figures equal to `runs/signoff.csv`
+(record: run 18, release 1.1). The views were built from run 16's timing
+ECO database by run 18's `make views` and are listed in the following
+table. The LEF and the six Liberty files are committed in `views/`, and
+sign-off's rebuilt check holds them equal to the built ones.
 
 | View | File | Size |
 |---|---|---|
@@ -141,18 +138,18 @@ the release commit keeps run 10's.
 | Liberty, SS, TT, FF | `kiewa_mqd_{ss,tt,ff}.lib` and `_early.lib` | 1.9 MB each |
 | Netlist, logical and physical | `kiewa_mqd.v`, `kiewa_mqd_phys.v` | 10.1 and 23.4 MB |
 | Parasitics, one extraction | `kiewa_mqd_all_corners.spef` | 141.2 MB |
-| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.53 MB each |
+| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.50 MB each |
 | Trunk report | `kiewa_mqd_trunk.rpt` | not handed off: it fails with 444 exceptions |
 
 The SDCs read with the netlist and the SPEF in OpenSTA gave the sign-off
-slack within 0.5 ps at SS and FF in both modes (`make views-sdc-check`).
-The open items at release are:
+slack within 0.7 ps at SS and FF in both modes (`make views-sdc-check`).
+The open item at release is the trunk rule of the specification, which the
+sign-off command does not judge: 444 trunk exceptions on 60 of 1,521 trunk
+nets, M5 jogs and pin access just beyond 2 um left by the route stage's
+trunk pass.
 
-- slew at SS over 160 ps on 9 pins, worst 171.8 ps, on two nets whose
-  rerouting the timing ECO's router could not finish clean;
-- 444 trunk exceptions on 60 of 1,521 trunk nets, M5 jogs and pin access
-  just beyond 2 um left by the route stage's trunk pass.
-
+Release 1.0 (commit 459a76d, run 10) gave SIGNOFF FAIL as a release, with
+slew at SS over 160 ps on 9 pins and the same trunk exceptions.
 
 ## Open items and known weaknesses
 
@@ -187,9 +184,9 @@ The open items at release are:
 - The hold repair after the clock tree inserted 7,411 hold buffers in run 10
   against placement estimates, most of which later stages would not have
   needed (record: run 09, section 2).
-- `make signoff` was not run again from a clean checkout at the release
-  commit; the flow stages of run 10 were reused by their content keys after
-  the ECO stage and the records changed (record: run 10, section 6).
+- The flow stages were not run from an empty build folder at the release
+  commit of 1.1; they were reused by their content keys from run 13's clean
+  checkout of ea0478b and the ECO from run 16 (record: run 18, section 4).
 - Twelve flops of the AHB slave take `hresetn` as an asynchronous reset
   since the DR-19 fix and are on no scan chain, since the kit has no scan
   flop with an asynchronous reset; with the four reset synchronizer stages,
