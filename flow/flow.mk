@@ -38,7 +38,7 @@ FLOW_PLACE_INPUTS     := $(call flow_files,flow/config.mk flow/place.mk flow/glo
 FLOW_CTS_INPUTS       := $(call flow_files,flow/cts.mk flow/cts_*.tcl flow/sram_clock.tcl flow/clock_balance.tcl \
                            flow/clock_gates.tcl)
 FLOW_GRT_INPUTS       := $(call flow_files,flow/route.mk flow/global_route_*.tcl)
-FLOW_ROUTE_INPUTS     := $(call flow_files,flow/route.mk flow/trunk_route_*.tcl scripts/trunk_report.tcl)
+FLOW_ROUTE_INPUTS     := $(call flow_files,flow/route.mk flow/trunk_route.mk flow/trunk_route_*.tcl scripts/trunk_report.tcl)
 FLOW_FINISH_INPUTS    := $(call flow_files,flow/route.mk flow/final_*.tcl)
 
 # ============================================================================

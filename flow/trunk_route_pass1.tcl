@@ -42,45 +42,74 @@ foreach net [$block getNets] {
 puts "Trunk pass: [llength $trunks] trunk nets routed, [llength $others] other nets left for the second pass"
 
 # ============================================================================
-# Lower layers closed outside pin access
+# Layers closed outside pin access
 # ============================================================================
 
 # The guides alone do not hold the router to M6 and M7 (run 08's global
 # route gave 2,620 exceptions on 242 trunk nets), and with its lowest
 # routing layer set to M6 it makes no vias below V6 and cannot reach the
-# pins. With TRUNK_PIN_WINDOW set (in um), M2 to M5 are covered with
-# obstructions for this pass, except in a window round each pin of a trunk
-# net: the pin widened by TRUNK_PIN_WINDOW and rounded out to a 0.27 um
-# grid. The obstructions are rows of grid cells, merged where rows repeat.
-# On run 09's global route the router did not converge with them: with
-# windows of 0.3 um it had 256 violations after its second iteration, and
-# with 1.7 um (inside the 2 um of pin access that the trunk report allows)
-# 287 at 40% of that iteration, against 17 without obstructions. Both
-# trials were stopped, and the stage runs without obstructions by default.
-set obstructions {}
-if {[env_var_exists_and_non_empty TRUNK_PIN_WINDOW] && $::env(TRUNK_PIN_WINDOW) > 0} {
-  set dbu [$block getDbUnitsPerMicron]
+# pins. Most exceptions of runs 09 to 17 are steps of an M6 trunk from one
+# track to the next at the via stacks of the power grid: each stack's M6
+# landing is 0.054 um on a side and so keeps the wide-metal spacing of
+# 0.072 um, which leaves about one M6 track in seven clear of the stacks of
+# both supplies, and the router makes the step with a V5 via down, an M5
+# jog and a V5 via up, or with a short M4 wire between two V4 vias.
+# With TRUNK_PIN_WINDOW set (in um), the layers of TRUNK_CLOSED_LAYERS are
+# covered with obstructions for this pass, except in a window round each
+# pin of a trunk net: the pin widened by TRUNK_PIN_WINDOW and rounded out to
+# a 0.27 um grid. The obstructions are rows of grid cells, merged where rows
+# repeat. Every path from M6 down to a pin passes M5, so M5 closed alone
+# keeps all wiring below M6 inside the windows and leaves the router M7 for
+# the steps, while M2 to M4 stay open for pin access. On run 09's global
+# route, with M2 to M5 closed, trials were stopped part-way through the
+# router's second iteration at 256 (windows of 0.3 um) and 287 (1.7 um)
+# violations, read against the 17 at the end of that iteration without
+# obstructions; the pass without obstructions had 280 at the same point
+# (run 17's log). With M5 closed, the trunk pass of run 19 reached no
+# violation at both window sizes.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set closed_layers [expr {[env_var_exists_and_non_empty TRUNK_CLOSED_LAYERS] ? $::env(TRUNK_CLOSED_LAYERS) : {M5}}]
+foreach layer_name $closed_layers {
+  if {[[ord::get_db_tech] findLayer $layer_name] eq "NULL"} {
+    error "TRUNK_CLOSED_LAYERS names $layer_name, which the technology does not have"
+  }
+}
+
+# Pin boxes of nets, each widened by reach (database units)
+proc pin_boxes {nets reach} {
+  set boxes {}
+  foreach net $nets {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  return $boxes
+}
+
+# Obstructions on the closed layers everywhere outside the open boxes, each
+# box rounded out to the 0.27 um grid: rows of grid cells, a closed run that
+# goes on in the next row extended
+proc close_outside {block open_boxes} {
+  global dbu die closed_layers
   set step [expr {round(0.27 * $dbu)}]
-  set reach [expr {round($::env(TRUNK_PIN_WINDOW) * $dbu)}]
-  set die [$block getDieArea]
   set columns [expr {([$die dx] + $step - 1) / $step}]
   set rows [expr {([$die dy] + $step - 1) / $step}]
 
   set windows [dict create]
-  foreach net $trunks {
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      set left   [expr {max(0, ([$box xMin] - $reach - [$die xMin]) / $step)}]
-      set right  [expr {min($columns - 1, ([$box xMax] + $reach - [$die xMin]) / $step)}]
-      set bottom [expr {max(0, ([$box yMin] - $reach - [$die yMin]) / $step)}]
-      set top    [expr {min($rows - 1, ([$box yMax] + $reach - [$die yMin]) / $step)}]
-      for {set row $bottom} {$row <= $top} {incr row} {
-        dict lappend windows $row [list $left $right]
-      }
+  foreach box $open_boxes {
+    lassign $box x0 y0 x1 y1
+    set left   [expr {max(0, ($x0 - [$die xMin]) / $step)}]
+    set right  [expr {min($columns - 1, ($x1 - [$die xMin]) / $step)}]
+    set bottom [expr {max(0, ($y0 - [$die yMin]) / $step)}]
+    set top    [expr {min($rows - 1, ($y1 - [$die yMin]) / $step)}]
+    for {set row $bottom} {$row <= $top} {incr row} {
+      dict lappend windows $row [list $left $right]
     }
   }
 
-  # Closed runs of each row, a run that goes on in the next row extended
   set closed {}
   set running [dict create]
   for {set row 0} {$row <= $rows} {incr row} {
@@ -112,9 +141,9 @@ if {[env_var_exists_and_non_empty TRUNK_PIN_WINDOW] && $::env(TRUNK_PIN_WINDOW) 
     set running $next
   }
 
-  set tech [ord::get_db_tech]
-  foreach layer_name {M2 M3 M4 M5} {
-    set layer [$tech findLayer $layer_name]
+  set obstructions {}
+  foreach layer_name $closed_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
     foreach rect $closed {
       lassign $rect left right bottom top
       lappend obstructions [odb::dbObstruction_create $block $layer \
@@ -123,7 +152,15 @@ if {[env_var_exists_and_non_empty TRUNK_PIN_WINDOW] && $::env(TRUNK_PIN_WINDOW) 
         [expr {min([$die yMax], [$die yMin] + ($top + 1) * $step)}]]
     }
   }
-  puts "Trunk pass: M2 to M5 closed by [llength $obstructions] obstructions outside the pin windows"
+  return $obstructions
+}
+
+set obstructions {}
+set window_reach 0
+if {[env_var_exists_and_non_empty TRUNK_PIN_WINDOW] && $::env(TRUNK_PIN_WINDOW) > 0} {
+  set window_reach [expr {round($::env(TRUNK_PIN_WINDOW) * $dbu)}]
+  set obstructions [close_outside $block [pin_boxes $trunks $window_reach]]
+  puts "Trunk pass: [join $closed_layers {, }] closed by [llength $obstructions] obstructions outside pin windows of $::env(TRUNK_PIN_WINDOW) um"
 } else {
   puts "Trunk pass: no obstructions (TRUNK_PIN_WINDOW not set)"
 }
@@ -146,6 +183,188 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 
 log_cmd detailed_route {*}$arguments
+
+# ============================================================================
+# Trunks off their own pin windows routed again
+# ============================================================================
+
+# Wiring of a net below M6 (M1 to M5, V1 to V5) that lies beyond 2 um of
+# every pin of the net, as the trunk report counts it; the router's patches
+# are left out, since the path iterator does not return them
+proc stray_shapes {net} {
+  global dbu
+  set boxes [pin_boxes [list $net] [expr {round(2.0 * $dbu)}]]
+  set count 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getRoutingLevel] > 5} continue
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set x0 [$point getX]; set y0 [$point getY]; set x1 $x0; set y1 $y0
+      } else {
+        if {[[$shape getTechLayer] getRoutingLevel] > 5} continue
+        set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+      }
+      set inside 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Guides of a net lifted to M6 and M7: every guide box of one global-route
+# cell that holds a pin of the net becomes a stack from M1 to M7, and every
+# other box one box on M6 and one on M7. The global router gives the signal layers to a trunk net
+# that drives a clock gate's clock pin (clknet_6_26_0_clk_core, with guides
+# on M2 to M4 along its length), and with M5 closed such a net would run on
+# M3 and M4 between its pins.
+proc lift_guides {net} {
+  set tech [ord::get_db_tech]
+  set pins {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    lappend pins [$term getBBox]
+  }
+  set gcell {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach side [list [$box dx] [$box dy]] {
+      if {$gcell eq {} || $side < $gcell} {
+        set gcell $side
+      }
+    }
+  }
+  set pin_boxes [dict create]
+  set other_boxes [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set on_pin 0
+    foreach pin $pins {
+      if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+        set on_pin 1
+        break
+      }
+    }
+    if {$on_pin && [$box dx] <= $gcell && [$box dy] <= $gcell} {
+      dict set pin_boxes $key 1
+    } else {
+      dict set other_boxes $key 1
+    }
+  }
+  $net clearGuides
+  set levels {M1 M2 M3 M4 M5 M6 M7}
+  foreach key [dict keys $pin_boxes] {
+    set rect [odb::Rect]
+    $rect init {*}$key
+    for {set i 0} {$i < 7} {incr i} {
+      set layer [$tech findLayer [lindex $levels $i]]
+      set via [$tech findLayer [lindex $levels [expr {min($i + 1, 6)}]]]
+      odb::dbGuide_create $net $layer $via $rect 0
+    }
+  }
+  foreach key [dict keys $other_boxes] {
+    if {[dict exists $pin_boxes $key]} continue
+    set rect [odb::Rect]
+    $rect init {*}$key
+    set m6 [$tech findLayer M6]
+    set m7 [$tech findLayer M7]
+    odb::dbGuide_create $net $m6 $m7 $rect 0
+    odb::dbGuide_create $net $m7 $m6 $rect 0
+  }
+}
+
+# The windows of all trunks are open to every trunk, and the trunk nets
+# include the balance chains, whose buffers stand all over the block, so an
+# M6 trunk can still step down on M5 in the window of another trunk's pin.
+# Each reroute pass takes the wires off the trunks with stray wiring and
+# routes them again with the closed layers open only round their own pins
+# and round the closed-layer wiring that the other trunks keep. A net that
+# the router rips up in that pass finds its own windows closed, and the
+# pass's violations then show it.
+set reroute_passes [expr {[env_var_exists_and_non_empty TRUNK_REROUTE_PASSES] ? $::env(TRUNK_REROUTE_PASSES) : 0}]
+if {$window_reach == 0} {
+  set reroute_passes 0
+}
+for {set pass 1} {$pass <= $reroute_passes} {incr pass} {
+  set strays {}
+  set stray_count 0
+  set kept_boxes {}
+  set margin [expr {round(0.1 * $dbu)}]
+  foreach net $trunks {
+    set count [stray_shapes $net]
+    if {$count > 0} {
+      lappend strays $net
+      incr stray_count $count
+      continue
+    }
+  }
+  puts "Trunk pass, reroute $pass: $stray_count stray shapes on [llength $strays] trunk nets"
+  if {[llength $strays] == 0} break
+
+  # Wiring of the trunks that stay on the closed layers, with the vias that
+  # land on them, widened by 0.1 um
+  foreach net $trunks {
+    if {$net in $strays || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[[$via getBottomLayer] getName] ni $closed_layers && [[$via getTopLayer] getName] ni $closed_layers} continue
+          set box [$via getBBox]
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          lappend kept_boxes [list [expr {[$point getX] + [$box xMin] - $margin}] [expr {[$point getY] + [$box yMin] - $margin}] \
+                                   [expr {[$point getX] + [$box xMax] + $margin}] [expr {[$point getY] + [$box yMax] + $margin}]]
+        } elseif {[[$shape getTechLayer] getName] in $closed_layers} {
+          lappend kept_boxes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                                   [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        }
+      }
+    }
+  }
+
+  foreach net $strays {
+    if {[llength [$net getGuides]] == 0} {
+      error "[$net getName] has no guides left for its second route"
+    }
+    lift_guides $net
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set obstructions [close_outside $block [concat [pin_boxes $strays $window_reach] $kept_boxes]]
+  puts "Trunk pass, reroute $pass: [llength $strays] nets routed again, [llength $obstructions] obstructions"
+  log_cmd detailed_route {*}$arguments
+}
 
 foreach net $others {
   $net clearSpecial
