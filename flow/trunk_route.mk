@@ -23,17 +23,20 @@ export TRUNK_CLOCKS ?= clk_core hclk
 # another trunk's pin. With windows of 1.7 um the trunk pass of run 19 ended
 # with no router violation and 335 exceptions, most of them such steps, so
 # the windows are made small: 0.3 um, rounded out to the 0.27 um grid, so
-# that a window reaches at most 0.57 um beyond its pin. With 0.3 um it ended
-# with no violation and 118 exceptions after two reroute passes that opened
-# M5 round the whole lower wiring of the other trunks; the reroute passes
-# now open it round their M5 wiring alone and lift the guides of the nets
-# that they route again to M6 and M7 (trunk_route_pass1.tcl).
+# that a window reaches at most 0.57 um beyond its pin.
 export TRUNK_PIN_WINDOW ?= 0.3
 export TRUNK_CLOSED_LAYERS ?= M5
 
 # Reroute passes after the trunk pass for the trunks with wiring below M6
-# beyond 2 um of their own pins; each ends early when none is left
+# beyond 2 um of their own pins, each ending the loop early when none is
+# left. Their guides are lifted to M6 and M7, and the layers named are open
+# only round their own pins and the other trunks' wiring: M5 over the die,
+# M2 to M4 round their guides (trunk_route_pass1.tcl). In run 19 the trunk
+# pass with windows of 0.3 um left 124 such shapes on 29 nets; reroute
+# passes with M5 alone closed left 11 exceptions, M2 or M3 wires of 2.05 to 2.77 um
+# between two pins of a net and one M3 wire of 14.4 um.
 export TRUNK_REROUTE_PASSES ?= 3
+export TRUNK_REROUTE_LAYERS ?= M2 M3 M4 M5
 
 trunk_route_run = ($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(KIEWA_FLOW_DIR)/trunk_route_$(1).tcl \
   -metrics $(LOG_DIR)/$(2).json) 2>&1 | tee $(abspath $(LOG_DIR)/$(2).log)

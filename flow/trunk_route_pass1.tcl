@@ -70,9 +70,20 @@ puts "Trunk pass: [llength $trunks] trunk nets routed, [llength $others] other n
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set closed_layers [expr {[env_var_exists_and_non_empty TRUNK_CLOSED_LAYERS] ? $::env(TRUNK_CLOSED_LAYERS) : {M5}}]
+set reroute_layers [expr {[env_var_exists_and_non_empty TRUNK_REROUTE_LAYERS] ? $::env(TRUNK_REROUTE_LAYERS) : {M2 M3 M4 M5}}]
 foreach layer_name $closed_layers {
   if {[[ord::get_db_tech] findLayer $layer_name] eq "NULL"} {
     error "TRUNK_CLOSED_LAYERS names $layer_name, which the technology does not have"
+  }
+}
+foreach layer_name $reroute_layers {
+  if {[[ord::get_db_tech] findLayer $layer_name] eq "NULL"} {
+    error "TRUNK_REROUTE_LAYERS names $layer_name, which the technology does not have"
+  }
+}
+foreach layer_name $closed_layers {
+  if {$layer_name ni $reroute_layers} {
+    lappend reroute_layers $layer_name
   }
 }
 
@@ -89,22 +100,35 @@ proc pin_boxes {nets reach} {
   return $boxes
 }
 
-# Obstructions on the closed layers everywhere outside the open boxes, each
-# box rounded out to the 0.27 um grid: rows of grid cells, a closed run that
-# goes on in the next row extended
-proc close_outside {block open_boxes} {
-  global dbu die closed_layers
+# Obstructions on the given layers outside the open boxes, each box rounded
+# out to the 0.27 um grid: rows of grid cells, a closed run that goes on in
+# the next row extended. The whole die is closed, or the region given (a box
+# in database units, rounded out to the grid).
+proc close_outside {block open_boxes layers {region {}}} {
+  global dbu die
   set step [expr {round(0.27 * $dbu)}]
   set columns [expr {([$die dx] + $step - 1) / $step}]
   set rows [expr {([$die dy] + $step - 1) / $step}]
+  set c0 0
+  set c1 [expr {$columns - 1}]
+  set r0 0
+  set r1 [expr {$rows - 1}]
+  if {$region ne {}} {
+    lassign $region x0 y0 x1 y1
+    set c0 [expr {max(0, ($x0 - [$die xMin]) / $step)}]
+    set c1 [expr {min($columns - 1, ($x1 - [$die xMin]) / $step)}]
+    set r0 [expr {max(0, ($y0 - [$die yMin]) / $step)}]
+    set r1 [expr {min($rows - 1, ($y1 - [$die yMin]) / $step)}]
+  }
 
   set windows [dict create]
   foreach box $open_boxes {
     lassign $box x0 y0 x1 y1
     set left   [expr {max(0, ($x0 - [$die xMin]) / $step)}]
     set right  [expr {min($columns - 1, ($x1 - [$die xMin]) / $step)}]
-    set bottom [expr {max(0, ($y0 - [$die yMin]) / $step)}]
-    set top    [expr {min($rows - 1, ($y1 - [$die yMin]) / $step)}]
+    set bottom [expr {max($r0, ($y0 - [$die yMin]) / $step)}]
+    set top    [expr {min($r1, ($y1 - [$die yMin]) / $step)}]
+    if {$right < $c0 || $left > $c1} continue
     for {set row $bottom} {$row <= $top} {incr row} {
       dict lappend windows $row [list $left $right]
     }
@@ -112,10 +136,10 @@ proc close_outside {block open_boxes} {
 
   set closed {}
   set running [dict create]
-  for {set row 0} {$row <= $rows} {incr row} {
+  for {set row $r0} {$row <= $r1 + 1} {incr row} {
     set runs {}
-    if {$row < $rows} {
-      set column 0
+    if {$row <= $r1} {
+      set column $c0
       if {[dict exists $windows $row]} {
         foreach window [lsort -integer -index 0 [dict get $windows $row]] {
           lassign $window left right
@@ -125,8 +149,8 @@ proc close_outside {block open_boxes} {
           set column [expr {max($column, $right + 1)}]
         }
       }
-      if {$column < $columns} {
-        lappend runs [list $column [expr {$columns - 1}]]
+      if {$column <= $c1} {
+        lappend runs [list $column $c1]
       }
     }
     set next [dict create]
@@ -142,7 +166,7 @@ proc close_outside {block open_boxes} {
   }
 
   set obstructions {}
-  foreach layer_name $closed_layers {
+  foreach layer_name $layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     foreach rect $closed {
       lassign $rect left right bottom top
@@ -159,7 +183,7 @@ set obstructions {}
 set window_reach 0
 if {[env_var_exists_and_non_empty TRUNK_PIN_WINDOW] && $::env(TRUNK_PIN_WINDOW) > 0} {
   set window_reach [expr {round($::env(TRUNK_PIN_WINDOW) * $dbu)}]
-  set obstructions [close_outside $block [pin_boxes $trunks $window_reach]]
+  set obstructions [close_outside $block [pin_boxes $trunks $window_reach] $closed_layers]
   puts "Trunk pass: [join $closed_layers {, }] closed by [llength $obstructions] obstructions outside pin windows of $::env(TRUNK_PIN_WINDOW) um"
 } else {
   puts "Trunk pass: no obstructions (TRUNK_PIN_WINDOW not set)"
@@ -298,10 +322,13 @@ proc lift_guides {net} {
 # include the balance chains, whose buffers stand all over the block, so an
 # M6 trunk can still step down on M5 in the window of another trunk's pin.
 # Each reroute pass takes the wires off the trunks with stray wiring and
-# routes them again with the closed layers open only round their own pins
-# and round the closed-layer wiring that the other trunks keep. A net that
-# the router rips up in that pass finds its own windows closed, and the
-# pass's violations then show it.
+# routes them again with their guides lifted. The layers of
+# TRUNK_REROUTE_LAYERS are then open only round the pins of those trunks
+# and round the wiring on each layer (and the vias landing on it) that the
+# other trunks keep, widened by 0.1 um: the layers of TRUNK_CLOSED_LAYERS
+# over the whole die, the others within 2 um of the guides of the trunks
+# routed again. A net that the router rips up in that pass finds its own
+# windows closed, and the pass's violations then show it.
 set reroute_passes [expr {[env_var_exists_and_non_empty TRUNK_REROUTE_PASSES] ? $::env(TRUNK_REROUTE_PASSES) : 0}]
 if {$window_reach == 0} {
   set reroute_passes 0
@@ -309,21 +336,23 @@ if {$window_reach == 0} {
 for {set pass 1} {$pass <= $reroute_passes} {incr pass} {
   set strays {}
   set stray_count 0
-  set kept_boxes {}
-  set margin [expr {round(0.1 * $dbu)}]
   foreach net $trunks {
     set count [stray_shapes $net]
     if {$count > 0} {
       lappend strays $net
       incr stray_count $count
-      continue
     }
   }
   puts "Trunk pass, reroute $pass: $stray_count stray shapes on [llength $strays] trunk nets"
   if {[llength $strays] == 0} break
 
-  # Wiring of the trunks that stay on the closed layers, with the vias that
-  # land on them, widened by 0.1 um
+  # Wiring of the trunks that stay, by layer, with the vias that land on
+  # each layer, widened by 0.1 um
+  set margin [expr {round(0.1 * $dbu)}]
+  set kept [dict create]
+  foreach layer_name $reroute_layers {
+    dict set kept $layer_name {}
+  }
   foreach net $trunks {
     if {$net in $strays || [$net getWire] eq "NULL"} continue
     set paths [odb::dbWirePathItr]
@@ -338,14 +367,21 @@ for {set pass 1} {$pass <= $reroute_passes} {incr pass} {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          if {[[$via getBottomLayer] getName] ni $closed_layers && [[$via getTopLayer] getName] ni $closed_layers} continue
           set box [$via getBBox]
           set point [odb::dbWirePathShape_point_get $path_shape]
-          lappend kept_boxes [list [expr {[$point getX] + [$box xMin] - $margin}] [expr {[$point getY] + [$box yMin] - $margin}] \
-                                   [expr {[$point getX] + [$box xMax] + $margin}] [expr {[$point getY] + [$box yMax] + $margin}]]
-        } elseif {[[$shape getTechLayer] getName] in $closed_layers} {
-          lappend kept_boxes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-                                   [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+          set grown [list [expr {[$point getX] + [$box xMin] - $margin}] [expr {[$point getY] + [$box yMin] - $margin}] \
+                          [expr {[$point getX] + [$box xMax] + $margin}] [expr {[$point getY] + [$box yMax] + $margin}]]
+          foreach layer_name [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+            if {[dict exists $kept $layer_name]} {
+              dict lappend kept $layer_name $grown
+            }
+          }
+        } else {
+          set layer_name [[$shape getTechLayer] getName]
+          if {[dict exists $kept $layer_name]} {
+            dict lappend kept $layer_name [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                                                [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+          }
         }
       }
     }
@@ -358,11 +394,42 @@ for {set pass 1} {$pass <= $reroute_passes} {incr pass} {
     lift_guides $net
     odb::dbWire_destroy [$net getWire]
   }
+
+  # Regions of the trunks routed again: their lifted guides, widened by 2 um
+  set reach [expr {round(2.0 * $dbu)}]
+  set regions {}
+  foreach net $strays {
+    set x0 {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {$x0 eq {}} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    lappend regions [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  set obstructions [close_outside $block [concat [pin_boxes $strays $window_reach] $kept_boxes]]
-  puts "Trunk pass, reroute $pass: [llength $strays] nets routed again, [llength $obstructions] obstructions"
+  set obstructions {}
+  set windows [pin_boxes $strays $window_reach]
+  foreach layer_name $reroute_layers {
+    set open_boxes [concat $windows [dict get $kept $layer_name]]
+    if {$layer_name in $closed_layers} {
+      lappend obstructions {*}[close_outside $block $open_boxes [list $layer_name]]
+    } else {
+      foreach region $regions {
+        lappend obstructions {*}[close_outside $block $open_boxes [list $layer_name] $region]
+      }
+    }
+  }
+  puts "Trunk pass, reroute $pass: [llength $strays] nets routed again, [join $reroute_layers {, }] closed by [llength $obstructions] obstructions"
   log_cmd detailed_route {*}$arguments
 }
 
