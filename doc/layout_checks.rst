@@ -154,7 +154,7 @@ in one pass with the other nets, the trunks of run 08 left M6 and M7 in
 pass of their own, runs the trunk report on that result, and routes every
 other net in a second pass around the trunks, which are held fixed. The
 steps are made by the ORFS target ``do-5_2_route_trunk`` in
-``flow/route.mk``, which ``make route`` runs in place of the stock
+``flow/trunk_route.mk``, which ``make route`` runs in place of the stock
 ``do-5_2_route`` before the stock fill and copy steps. They are listed in
 the following table, with their logs in the flow's log folder.
 
@@ -163,6 +163,8 @@ Step                Script                        Log                          R
 ==================  ============================  ===========================  ===================================
 Trunk pass          ``trunk_route_pass1.tcl``     ``5_2_route_trunk``          ``5_2_route_trunk.odb``, ``.def``,
                                                                                ``.guide`` and ``.nets``
+Reroute passes      ``trunk_route_reroute.tcl``   ``5_2_route_trunk_reroute``  ``5_2_route_trunk.odb``, ``.def``
+                                                  and the pass number          and ``.strays``
 Trunk report        ``scripts/trunk_report.tcl``  ``5_2_route_trunk_report``   ``5_2_route_trunk.rpt`` in the
                                                                                flow's reports
 Second pass         ``trunk_route_pass2.tcl``     ``5_2_route_rest``           ``5_2_route_rest.def``
@@ -179,14 +181,53 @@ first in ``5_2_route_trunk.guide``.
 The guides alone do not hold the router to M6 and M7. On run 08's global
 route the trunk pass left 2,620 exceptions on 242 trunk nets when it had no
 other limit. Nor can the router be given M6 as its lowest layer, since it
-then makes no vias below V6 and cannot reach the pins. With
-``TRUNK_PIN_WINDOW`` set (in um), M2 to M5 are covered with obstructions
-for this pass everywhere except in a window round each pin of a trunk net:
-the pin widened by ``TRUNK_PIN_WINDOW`` and rounded out to a grid of
-0.27 um. Each row of grid cells outside the windows becomes one obstruction
-for each run of closed cells, and runs that repeat in the rows above are
-merged. The obstructions are removed before the results are written. The
-default is no obstructions, for the reason given below.
+then makes no vias below V6 and cannot reach the pins. Most exceptions of
+runs 09 to 17 are steps of an M6 trunk from one track to the next at the
+via stacks of the power grid. Each stack lands on M6 with a shape of
+0.054 by 0.054 um, wider than 0.033 um, so the LEF's spacing table asks
+0.072 um round it, and an M6 wire on a track whose centre lies within
+0.115 um of a rail (rails every 0.27 um, M6 tracks every 0.064 um) meets
+the stacks of one supply. Of the 3,585 M6 tracks of the block, 532 (one
+in seven) pass the stacks of both supplies. The router makes the step
+with a V5 via down, an M5 jog and a V5 via up, or with a short M4 wire
+between two V4 vias, and these are the exceptions.
+
+With ``TRUNK_PIN_WINDOW`` set (in um), the layers of
+``TRUNK_CLOSED_LAYERS`` are covered with obstructions for this pass
+everywhere except in a window round each pin of a trunk net: the pin
+widened by ``TRUNK_PIN_WINDOW`` and rounded out to a grid of 0.27 um. Each
+row of grid cells outside the windows becomes one obstruction for each run
+of closed cells, and runs that repeat in the rows above are merged. The
+settings are 0.3 um and M5. Every path from an M6 trunk down to a pin
+passes M5, so with M5 closed the wiring below M6 stays within reach of a
+pin, the steps are left to M7, and M2 to M4 stay open for pin access. The
+windows of all trunks are open to every trunk, and the trunk nets include
+the balance chains, whose buffers stand all over the block, so a trunk can
+still step down in the window of another trunk's pin. After the first
+route, up to ``TRUNK_REROUTE_PASSES`` passes (3) each read
+``5_2_route_trunk.odb`` in a session of their own, find the trunks with
+wiring below M6 beyond 2 um of their own pins by the rule of section 5.2
+(without the router's patches), take their wires off and route them
+again, and write the database, its DEF and the number of such trunks left
+(``5_2_route_trunk.strays``). The loop ends when that number is 0. Each
+pass has a session of its own because the router keeps the obstructions of
+its first call in a session (run 19). In a reroute pass the layers
+of ``TRUNK_REROUTE_LAYERS`` (M2 to M5) are open only round the pins of
+those trunks (``TRUNK_PIN_WINDOW``) and round the wiring on each layer, and
+the vias landing on it, that the other trunks keep, each widened by 0.1 um
+and rounded out to the grid. M5 is closed so over the whole die, M2 to M4
+within 2 um of the guides of the trunks routed again. A pass ends the loop
+early when no such trunk is left. The guides of the nets routed again
+are lifted: a guide box of one global-route cell that holds a pin of the
+net becomes a stack from M1 to M7, and every other box one box on M6 and
+one on M7. Without the lift, a trunk that drives the clock pin of a clock
+gate (``clknet_6_26_0_clk_core``), to which global routing gives the
+signal layers and guides on M2 to M4, runs on M3 and M4 between its pins.
+A trunk that the router rips up in a reroute pass finds its own windows
+closed, and the pass's violations then show it. The obstructions are
+removed before the results are written. The settings live in
+``flow/trunk_route.mk``, an input of the route stage alone, so that a
+change to them starts the flow again at detailed routing.
 
 The router runs without its own pin access (``-no_pin_access``) on the
 access points that global routing stored, since its pin access crashed
@@ -199,31 +240,46 @@ The trunk report then runs on ``5_2_route_trunk.odb``. The stage stops when
 the report cannot run (status 2) and goes on after exceptions (status 1),
 which ``make trunk-report`` then judges on the routed block.
 
-Run 09 used the trunk pass without the obstructions. Its trunk pass left 444
-exceptions on 60 of 1,521 trunk nets, mostly 0.13 um M5 jogs where an M6
-trunk steps one track aside at the power grid's via stacks, and the routed
-block had the same 444 (Kiewa-MQD run log, run 09). The obstructions were
-added after run 09. On a 19,341-cell test block with 19 trunk nets they cut
-the exceptions of a one-pass route from 32 to 3, a 0.13 um M5 jog inside
-another trunk's pin window, since all trunks share one set of windows. On
-the full design, from run 09's global route, the router did not converge
-with them. Its violations after the first and second iterations are
-compared in the following table. Both trials were stopped in the second
-iteration, which took about three times as long as the whole trunk pass
-without obstructions.
+Runs 09 to 17 used the trunk pass without obstructions. Its trunk pass
+left 444 exceptions on 60 of 1,521 trunk nets, and the routed block had the
+same 444 (Kiewa-MQD run log, run 09). After run 09, trials with M2 to M5
+closed outside windows of 0.3 and 1.7 um were stopped part-way through the
+router's second iteration at 256 and 287 violations, which were read
+against the 17 at the end of that iteration without obstructions. The pass
+without obstructions had 280 violations at the same point of that
+iteration (run 17's log), so the trials gave no sign of failing to
+converge. Run 19 took the trunk pass up again from run 13's global route,
+with M5 alone closed, and each setting below routed to the router's own
+end with no violation left (Kiewa-MQD run log, run 19).
 
-========================  =========================  ==========================
-Trunk pass                After the first iteration  In the second iteration
-========================  =========================  ==========================
-No obstructions (run 09)  438                        17 at its end
-Windows of 0.3 um         497                        256 at 70%
-Windows of 1.7 um         445                        287 at 40%
-========================  =========================  ==========================
+====================================  ==========  ===============================
+Trunk pass                            Exceptions  Left
+====================================  ==========  ===============================
+No obstructions (runs 09 to 17)       444         M5 jogs and M4 steps at the
+                                                  grid's stacks, M3 pin access
+M5 closed, windows of 1.7 um          335         Steps in other trunks' windows
+M5 closed, windows of 0.3 um, two     118         Steps in the windows of other
+reroute passes opening M5 round all               trunks' lower wiring, trunks on
+lower wiring of the other trunks                  M3 and M4 (low guides)
+M5 closed, windows of 0.3 um, three   11          M2 and M3 wires of 2.05 to
+reroute passes with lifted guides                 2.77 um between two pins of a
+and M5 open round the other trunks'               net, one M3 wire of 14.4 um
+M5 wiring alone
+Settings above, M2 to M5 closed in    11          The same 11: the router kept
+the reroute passes                                the first route's obstructions
+One reroute pass of the above in a    26          Four other trunks that the
+session of its own                                router ripped up, on M2 to M4
+A second such pass                    0           None
+====================================  ==========  ===============================
+
+The last two rows ran as drafts in a scratch folder on the trunk pass's
+database alone. The route stage with its reroute passes in sessions of
+their own, as committed, has not been run; its scripts were run only with
+the router replaced by a stub, and no routed block has yet met the rule.
 
 The trunk pass can repair none of its violations later, since the second
 pass holds the trunks, so a trunk pass that does not reach zero would leave
-router violations in the routed block. The route stage therefore runs
-without obstructions, and the exceptions stay a listed miss.
+router violations in the routed block.
 
 The second pass is a scratch session that reads the LEFs, the trunk pass's
 DEF and the saved guides. Each trunk net is held: its wiring is copied into
@@ -256,9 +312,10 @@ would state a spacing that the wiring does not keep, and a later router
 reports every such neighbour as a violation: the timing ECO on run 09 met
 85 of them and could not clear them (Kiewa-MQD timing ECO, section 5).
 
-The obstructions are shared by all trunk nets, so a trunk can still drop
-below M6 inside the window of a pin of another trunk net, and the trunk
-report counts that as an exception. A violation that the trunk pass leaves
+The first route's windows are shared by all trunk nets, so a trunk can
+drop below M6 inside the window of a pin of another trunk net; the reroute
+passes exist for that, and what they leave the trunk report counts. A
+violation that the trunk pass leaves
 between a trunk and a pin or the supply grid cannot be repaired by the
 second pass, because the trunk is held. Such violations are listed in the
 trunk pass's own marker report, ``5_2_route_trunk_drc.rpt``. The timing ECO

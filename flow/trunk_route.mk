@@ -28,13 +28,15 @@ export TRUNK_PIN_WINDOW ?= 0.3
 export TRUNK_CLOSED_LAYERS ?= M5
 
 # Reroute passes after the trunk pass for the trunks with wiring below M6
-# beyond 2 um of their own pins, each ending the loop early when none is
-# left. Their guides are lifted to M6 and M7, and the layers named are open
-# only round their own pins and the other trunks' wiring: M5 over the die,
-# M2 to M4 round their guides (trunk_route_pass1.tcl). In run 19 the trunk
-# pass with windows of 0.3 um left 124 such shapes on 29 nets; reroute
-# passes with M5 alone closed left 11 exceptions, M2 or M3 wires of 2.05 to 2.77 um
-# between two pins of a net and one M3 wire of 14.4 um.
+# beyond 2 um of their own pins, each in a session of its own and each
+# ending the loop when none is left (trunk_route_reroute.tcl). Their guides
+# are lifted to M6 and M7, and the layers named are open only round their
+# own pins and the other trunks' wiring: M5 over the die, M2 to M4 round
+# their guides. In run 19 the trunk pass with windows of 0.3 um left 124
+# such shapes on 29 nets; reroute passes in the trunk pass's session left
+# 11 exceptions whatever their obstructions, since the router keeps the
+# obstructions of its first call; one pass in a session of its own left 26
+# on 4 other trunks that it had ripped up, and a second such pass none.
 export TRUNK_REROUTE_PASSES ?= 3
 export TRUNK_REROUTE_LAYERS ?= M2 M3 M4 M5
 
@@ -46,6 +48,12 @@ do-5_2_route_trunk:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	rm -f $(RESULTS_DIR)/5_2_route_trunk.* $(RESULTS_DIR)/5_2_route_rest.def $(RESULTS_DIR)/5_2_route.odb
 	$(call trunk_route_run,pass1,5_2_route_trunk)
+	rm -f $(RESULTS_DIR)/5_2_route_trunk.strays
+	for pass in $$(seq 1 $(TRUNK_REROUTE_PASSES)); do \
+	  $(call trunk_route_run,reroute,5_2_route_trunk_reroute$$pass) || exit 1; \
+	  test -s $(RESULTS_DIR)/5_2_route_trunk.strays || { echo "reroute pass $$pass wrote no count"; exit 1; }; \
+	  if [ "$$(cat $(RESULTS_DIR)/5_2_route_trunk.strays)" = 0 ]; then break; fi; \
+	done
 	status=0; CHECK_DB=$(RESULTS_DIR)/5_2_route_trunk.odb TRUNK_REPORT=$(REPORTS_DIR)/5_2_route_trunk.rpt \
 	  $(OPENROAD_EXE) -threads 1 -no_init -no_splash -exit $(KIEWA_ROOT)/scripts/trunk_report.tcl \
 	  > $(abspath $(LOG_DIR)/5_2_route_trunk_report.log) 2>&1 || status=$$?; \

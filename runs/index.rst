@@ -31,6 +31,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 16     d902ec8   Run 13's flow, ECO, sign-off  +0.8    0.0     +7.0     0         0       .
 17     5459293   Run 16's ECO, SIGNOFF PASS    +0.8    0.0     +7.0     0         0       11,748
 18     b5f9537   Release 1.1, SIGNOFF PASS     +0.8    0.0     +7.0     0         0       11,748
+19     d35a5b5+  Trunk pass trials             .       .       .        0         0       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -109,3 +110,11 @@ SIGNOFF PASS).
 Run 18 is ``make signoff`` and the release run at commit b5f9537, in the
 same checkout with the same reuse, and both gave SIGNOFF PASS (record: run
 18, release 1.1).
+Run 19 is a set of trials of the route stage's trunk pass from run 13's
+global route, with M5 closed outside windows round the trunk pins and
+reroute passes, at commits 4139655 and d35a5b5 in run 13's checkout and as
+drafts in a scratch folder (marked d35a5b5+). The trials ran the trunk pass
+alone, and their DRC column holds the router's violations left on the
+trunks; they cut the trunk report's exceptions from 444 to 11, and two
+reroute passes in sessions of their own to 0 on the trunk pass's database
+(record: run 19, the trunk pass with M5 closed).

@@ -168,13 +168,18 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   the gateway top, with the block's netlist and SPEF, has not been run, so
   how much of the hold margin is left there is not known.
 - The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
-  on runs 10 and 17 (1,806 on 6,652 in run 08). The route stage routes the trunks
-  alone first and holds them while the rest is routed, and every exception
-  comes from that trunk pass: 0.13 um M5 jogs with V5 vias where an M6
-  trunk steps aside at the power grid's via stacks, M4 steps beside them,
-  and M3 pin access just beyond 2 um. With M2 to M5 closed outside windows
-  round the trunk pins, the router did not converge on the full design
-  (Kiewa-MQD layout checks, section 5.4).
+  on runs 10 and 17, the signed-off block (1,806 on 6,652 in run 08). The
+  exceptions are steps of M6 trunks round the power grid's via stacks,
+  whose 0.054 um M6 landings keep the wide-metal spacing and leave one M6
+  track in seven clear, made through M5 or M4, and M3 pin access just
+  beyond 2 um. Since run 19 the route stage's trunk pass closes M5 outside
+  windows of 0.3 um round the trunk pins and then reroutes the trunks with
+  wiring below M6 beyond their own pins, each reroute pass in a session of
+  its own. Run in scratch sessions on run 13's global route, this reached
+  0 exceptions on the trunk pass's database (record: run 19). The route
+  stage as committed, its second pass, the timing ECO and sign-off have not
+  been run with it, so HEAD's flow is not signed off; release 1.1 remains
+  the signed-off state (Kiewa-MQD layout checks, section 5.4).
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
   holds among the trunks alone, and the join takes the rule off.
