@@ -21,7 +21,12 @@ did not measure is that of run 08 and is marked so. Run 17's sign-off found
 0 router violations and gave SIGNOFF PASS with 29 checks passed. Slew is
 within 160 ps at every corner (worst 149.1 ps at SS). The block's own trunk
 report still finds 444 exceptions, and that rule of the layout checks stays
-open. The functional clock is ``clk_core`` at 805.66 MHz (1,241.2 ps), and
+open. Run 20 (``make signoff`` from a clean checkout of commit c579101, every
+stage run again) gave SIGNOFF PASS on a new database with the same netlist
+size and 5 trunk exceptions, and its Liberty files replace run 17's under
+``views/``; the figures below were not measured again on it, apart from
+those that the Kiewa-MQD run log, run 20, gives (setup +1.1 ps at SS, hold
++6.5 ps at FF, clock slew 56.9 ps at TT, the same power and drop). The functional clock is ``clk_core`` at 805.66 MHz (1,241.2 ps), and
 the timing figures carry the long-life grade.
 
 2 Placement

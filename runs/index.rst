@@ -32,6 +32,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 17     5459293   Run 16's ECO, SIGNOFF PASS    +0.8    0.0     +7.0     0         0       11,748
 18     b5f9537   Release 1.1, SIGNOFF PASS     +0.8    0.0     +7.0     0         0       11,748
 19     d35a5b5+  Trunk pass trials             .       .       .        0         0       .
+20     c579101   Clean checkout, SIGNOFF PASS  +1.1    0.0     +6.5     0         0       11,748
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -118,3 +119,10 @@ alone, and their DRC column holds the router's violations left on the
 trunks; they cut the trunk report's exceptions from 444 to 11, and two
 reroute passes in sessions of their own to 0 on the trunk pass's database
 (record: run 19, the trunk pass with M5 closed).
+Run 20 is ``make signoff`` from a clean checkout of commit c579101 on a
+machine with no build results, so every stage ran, the trunk pass with its
+reroute passes included. Its figures are sign-off's on the ECO's database,
+read as run 08's are, from a second sign-off run in the same checkout with
+the views of that database committed; it gave SIGNOFF PASS, and the trunk
+report 5 exceptions on 2 trunk nets (record: run 20, full flow with the
+trunk reroute passes).

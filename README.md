@@ -9,43 +9,46 @@ grade, with 13 SRAM macros, at 805.66 MHz. The RTL synthesizes to about
 61,000 cells; the routed block holds about 81,500 with its clock tree,
 repair buffers and 901 spare cells.
 
-![Routed kiewa_mqd, run 17](runs/r17_routed.png)
+![Routed kiewa_mqd, run 20](runs/r20_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. Run 17 (`make signoff` at commit 5459293) reused the flow stages
-of run 13's clean checkout of ea0478b and run 16's timing ECO by their
-content keys, built the views and ran the sign-off on that database. **The
-sign-off command gave SIGNOFF PASS** with 29 checks passed, setup, hold and
-slew met at every corner (record: run 17). The trunk rule of the
+`runs/`. Run 20 is `make signoff` from a clean checkout of commit c579101
+on a machine with no build results: every stage ran, from synthesis through
+the route stage's trunk pass with its reroute passes to the timing ECO, the
+views and the sign-off. **The sign-off command gave SIGNOFF PASS** with 29
+checks passed, setup, hold and slew met at every corner (record: run 20).
+That verdict comes from a second sign-off run in the same checkout, after
+the views of the new database had been committed; the first one failed its
+rebuilt check on the views of run 16 and was stopped. The trunk rule of the
 specification, which the sign-off command does not judge and the project's
-own trunk report checks, is not met (444 exceptions), so `make signoff`
+own trunk report checks, is not met (5 exceptions), so `make signoff`
 ends with a failure and that rule stays open in `signoff/pending`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | 5459293, run 17, `signoff` bench `test=workload` |
-| Latency, conflict-free entry | at most 14 cycles | 11 | 5459293, run 17, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +0.8 ps (func); shift +897.5 ps | 5459293, run 17, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | +7.0 ps at FF, +23.1 ps at SS | 5459293, run 17, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 137.0 at TT, 132.3 at FF | 5459293, run 17, `signoff` electrical (run 10: 9 pins over at SS) |
-| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,515 routed (no fill or taps) | 5459293, run 17 |
-| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | 5459293, run 17, `signoff` goals |
-| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | 5459293, run 17, `make check-outline` |
-| Outline aspect | at most 1.3 | 1.099 | 5459293, run 17, `make check-outline` |
-| SLVT share | at most 35% of cells | 4.1% | 5459293, run 17, `make check-slvt` |
-| Router violations | 0 | 0 (flow and timing ECO) | 5459293, run 17, `signoff` routing |
-| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | 5459293, run 17, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 49.7 ps at SS, 30.7 ps at FF, extracted, SRAM clock pins included | 5459293, run 17, `make check-skew` |
-| Clock slew, register pins, TT | 60 ps | 58.4 ps | 5459293, run 17, `signoff` clocks |
-| Clock trunks on M6 and M7 | no exception | **not met**: 444 exceptions on 60 of 1,521 trunk nets | 5459293, run 17, `make trunk-report` |
-| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | 5459293, run 17, `signoff` ir |
-| Power, workload | | 64.2 mW, clock 7.6 mW | 5459293, run 17, `signoff` power |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | 5459293, run 17, `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | 5459293, run 17, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 5459293, run 17 (run 16: SIGNOFF FAIL on the stale slew row; release 1.0: SIGNOFF FAIL) |
+| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | c579101, run 20, `signoff` bench `test=workload` |
+| Latency, conflict-free entry | at most 14 cycles | 11 | c579101, run 20, `signoff` bench |
+| Setup, every mode, SS | WNS 0 | +1.1 ps (func); shift +900.0 ps | c579101, run 20, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | +6.5 ps at FF, +21.6 ps at SS | c579101, run 20, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 136.9 at TT, 131.8 at FF | c579101, run 20, `signoff` electrical (run 10: 9 pins over at SS) |
+| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,515 routed (no fill or taps) | c579101, run 20 |
+| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | c579101, run 20, `signoff` goals |
+| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | c579101, run 20, `make check-outline` |
+| Outline aspect | at most 1.3 | 1.099 | c579101, run 20, `make check-outline` |
+| SLVT share | at most 35% of cells | 4.1% | c579101, run 20, `make check-slvt` |
+| Router violations | 0 | 0 (flow and timing ECO) | c579101, run 20, `signoff` routing |
+| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | c579101, run 20, `signoff` drc, lvs |
+| clk_core skew | 80 ps | 49.8 ps at SS, 30.6 ps at FF, extracted, SRAM clock pins included | c579101, run 20, `make check-skew` |
+| Clock slew, register pins, TT | 60 ps | 56.9 ps | c579101, run 20, `signoff` clocks |
+| Clock trunks on M6 and M7 | no exception | **not met**: 5 exceptions on 2 of 1,521 trunk nets (run 17: 444 on 60) | c579101, run 20, `make trunk-report` |
+| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | c579101, run 20, `signoff` ir |
+| Power, workload | | 64.2 mW, clock 7.6 mW | c579101, run 20, `signoff` power |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | c579101, run 20, `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | c579101, run 20, `signoff` coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | c579101, run 20 (runs 17 and 18, release 1.1: SIGNOFF PASS; release 1.0: SIGNOFF FAIL) |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -94,7 +97,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
-| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 17 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv`. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
+| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 20 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv`. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
 | `make eco` | Timing ECO on the routed database with the sign-off command's parasitics of it, written as flow variant `eco`; it swaps and then resizes the drivers of slew misses, and mends setup and hold (Kiewa-MQD timing ECO) |
 | `make own-checks` | Skew, outline, SLVT share, trunk report, scan-shift and four-state simulations, with their bad cases |
 | `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
@@ -129,7 +132,10 @@ passed, its record check finding the figures equal to `runs/signoff.csv`
 (record: run 18, release 1.1). The views were built from run 16's timing
 ECO database by run 18's `make views` and are listed in the following
 table. The LEF and the six Liberty files are committed in `views/`, and
-sign-off's rebuilt check holds them equal to the built ones.
+sign-off's rebuilt check holds them equal to the built ones. Since run 20,
+`views/` holds the LEF and Liberty files of run 20's database (the LEF is
+unchanged); release 1.1's are those at tag v1.1. No release run has been
+made on run 20.
 
 | View | File | Size |
 |---|---|---|
@@ -164,22 +170,21 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   FLW-0979); and the router's DRT-1231 on `spare_29_0/D` and
   `spare_35_0/D`, untouched spare flops, on every ECO from run 13 on,
   passed by routing their tie nets again. Its cause is not known.
-- Setup at SS is met by 0.8 ps and hold at FF by 7.0 ps. Flat timing of
+- Setup at SS is met by 1.1 ps and hold at FF by 6.5 ps (run 20). Flat timing of
   the gateway top, with the block's netlist and SPEF, has not been run, so
   how much of the hold margin is left there is not known.
-- The clock trunks leave M6 and M7 in 444 places on 60 of 1,521 trunk nets
-  on runs 10 and 17, the signed-off block (1,806 on 6,652 in run 08). The
-  exceptions are steps of M6 trunks round the power grid's via stacks,
-  whose 0.054 um M6 landings keep the wide-metal spacing and leave one M6
-  track in seven clear, made through M5 or M4, and M3 pin access just
-  beyond 2 um. Since run 19 the route stage's trunk pass closes M5 outside
-  windows of 0.3 um round the trunk pins and then reroutes the trunks with
-  wiring below M6 beyond their own pins, each reroute pass in a session of
-  its own. Run in scratch sessions on run 13's global route, this reached
-  0 exceptions on the trunk pass's database (record: run 19). The route
-  stage as committed, its second pass, the timing ECO and sign-off have not
-  been run with it, so HEAD's flow is not signed off; release 1.1 remains
-  the signed-off state (Kiewa-MQD layout checks, section 5.4).
+- The clock trunks leave M6 and M7 in 5 places on 2 of 1,521 trunk nets
+  on run 20, the signed-off block (444 on 60 in runs 10 to 18, 1,806 on
+  6,652 in run 08). The route stage's trunk pass closes M5 outside windows
+  of 0.3 um round the trunk pins and then reroutes the trunks with wiring
+  below M6 beyond their own pins, each reroute pass in a session of its
+  own. In run 20 the router ripped up two trunks that the last reroute
+  pass did not name and routed them again on M2 and M4 outside the
+  regions that the pass had closed: an M4 wire of 7.7 um on the `hclk`
+  root and an M2 wire of 2.5 um between two pins of
+  `clknet_leaf_240_clk_core` (record: run 20). The cause of the 444, steps
+  of M6 trunks round the power grid's via stacks, is gone (Kiewa-MQD
+  layout checks, section 5.4).
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
   holds among the trunks alone, and the join takes the rule off.
@@ -192,6 +197,7 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
 - The flow stages were not run from an empty build folder at the release
   commit of 1.1; they were reused by their content keys from run 13's clean
   checkout of ea0478b and the ECO from run 16 (record: run 18, section 4).
+  Run 20 ran every stage from an empty build folder at c579101.
 - Twelve flops of the AHB slave take `hresetn` as an asynchronous reset
   since the DR-19 fix and are on no scan chain, since the kit has no scan
   flop with an asynchronous reset; with the four reset synchronizer stages,
