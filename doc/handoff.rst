@@ -435,45 +435,48 @@ Check                    Spoiled view                                        Ite
 11 Status
 =========
 
-The views were last built by ``make views`` as the first step of run 17,
-which is ``make signoff`` at commit 5459293. Its database is that of run
-16's timing ECO (flow variant ``eco``), reused by its content key. Every
-view and every check passed but the trunk report, which fails its check
-(444 exceptions on 1,521 trunk nets) and is left out, so ``make views``
-ended with a failure, as it must while a check fails. ``make views-commit``
-was not run on run 17. The files under ``views/`` are those committed from
-run 16's build of the same database, and the sign-off run of run 17 found
-them equal to those in ``build/views`` (``rebuilt``, 7 of 7 items). Once
-the sign-off run had ended, ``make views-sdc-check`` wrote both SDCs once
-more and passed in both modes at SS and FF. ``make views-check`` was not
-run. The results of the checks are given below.
+The views were last built by ``make views`` in run 20, which is ``make
+signoff`` from a clean checkout of commit c579101 with every stage run from
+an empty build folder; its database is that of run 20's timing ECO (flow
+variant ``eco``). Every view and every check passed but the trunk report,
+which fails its check (5 exceptions on 1,521 trunk nets) and is left out,
+so ``make views`` ended with a failure, as it must while a check fails.
+``make views-commit`` copied the LEF and the six Liberty files to
+``views/`` as the first sign-off run started; that run's rebuilt check had
+read the files of run 16 first and failed (6 of 7 items), and it was
+stopped. The second sign-off run found the committed files equal to those
+in ``build/views`` (``rebuilt``, 7 of 7 items). ``make views-sdc-check``,
+run by hand once that run had ended, wrote both SDCs once more and passed
+in both modes at SS and FF. ``make views-check`` was not run on its own.
+The results of the checks are given below, with run 17's for the SDCs.
 
 ========================  ===================================================================
-Check                     Run 17
+Check                     Run 20
 ========================  ===================================================================
 Abstract                  1,233 ports equal to the database's, 21,706 M8 supply shapes
                           pinned or obstructed, 288 pass-through bits at one x, every pin
                           on the plan
 Stream                    1,707 pin shapes drawn, no metal outside pins and obstructions,
                           the three SRAM cells empty
-Models, SS                Setup -0.6 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
+Models, SS                Setup -0.5 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
                           -0.3 to +0.1 ps against the block, over 1,000 input and 1,450
                           output arcs
-Models, FF                Setup -0.7 to +0.5 ps, hold -0.5 to +0.6 ps, clock to output
+Models, FF                Setup -0.6 to +0.5 ps, hold -0.5 to +0.6 ps, clock to output
                           -0.4 to +0.1 ps against the block
-Stacked copies            Pass-through slack 682.5 ps setup and 102.5 ps hold at SS,
-                          942.8 ps and 56.8 ps at FF
-Netlist                   ``kiewa_mqd.v`` equal to ``6_final.v`` of the ``eco`` variant
-SDC ``func``              Setup 0.835 ps at SS against sign-off's 0.835 ps, hold 6.903 ps
-                          at FF against 6.967 ps, at most 0.660 ps apart
-SDC ``shift``             Setup 896.939 ps at SS against 897.514 ps, hold 6.903 ps at FF
-                          against 6.967 ps, at most 0.660 ps apart
-Bad cases                 ``make views-check-bad`` was not run on run 17's views. On run
+Stacked copies            Pass-through slack 683.2 ps setup and 103.3 ps hold at SS,
+                          940.5 ps and 57.4 ps at FF
+SDC ``func``              Setup 1.100 ps at SS against sign-off's 1.100 ps, hold 6.116 ps
+                          at FF against 6.484 ps, at most 0.822 ps apart (run 17: 0.835
+                          and 6.903 ps, at most 0.660 ps apart)
+SDC ``shift``             Setup 899.131 ps at SS against 899.974 ps, hold 6.116 ps at FF
+                          against 6.484 ps, at most 0.843 ps apart
+Bad cases                 ``make views-check-bad`` was not run on run 20's views. On run
                           08 each of the three checks failed on its spoiled views
-Trunk report              Failed, with 444 exceptions on 1,521 trunk nets
+Trunk report              Failed, with 5 exceptions on 2 of 1,521 trunk nets (run 17: 444)
 ========================  ===================================================================
 
-Run 17's sign-off found 0 router violations and every slew within 160 ps
-(worst 149.1 ps at SS), and gave SIGNOFF PASS with 29 checks passed. The
-block's own trunk report still finds 444 exceptions, and that rule of the
-layout checks stays open.
+The netlist step's log of run 20 reads ``netlist matches .../eco/6_final.v,
+354358 lines``. Run 20's sign-off found 0 router violations and every slew
+within 160 ps (worst 149.1 ps at SS), and gave SIGNOFF PASS with 29 checks
+passed. The block's own trunk report finds 5 exceptions, and that rule of
+the layout checks stays open.
