@@ -204,7 +204,7 @@ pin, the steps are left to M7, and M2 to M4 stay open for pin access. The
 windows of all trunks are open to every trunk, and the trunk nets include
 the balance chains, whose buffers stand all over the block, so a trunk can
 still step down in the window of another trunk's pin. After the first
-route, up to ``TRUNK_REROUTE_PASSES`` passes (3) each read
+route, up to ``TRUNK_REROUTE_PASSES`` passes (4) each read
 ``5_2_route_trunk.odb`` in a session of their own, find the trunks with
 wiring below M6 beyond 2 um of their own pins by the rule of section 5.2
 (without the router's patches), take their wires off and route them
@@ -215,16 +215,20 @@ its first call in a session (run 19). In a reroute pass the layers
 of ``TRUNK_REROUTE_LAYERS`` (M2 to M5) are open only round the pins of
 those trunks (``TRUNK_PIN_WINDOW``) and round the wiring on each layer, and
 the vias landing on it, that the other trunks keep, each widened by 0.1 um
-and rounded out to the grid. M5 is closed so over the whole die, M2 to M4
-within 2 um of the guides of the trunks routed again. A pass ends the loop
+and rounded out to the grid, each over the whole die. Up to run 20, M2 to
+M4 were closed so only within 2 um of the guides of the trunks routed
+again, and the router ripped up trunks that the pass had not named and
+routed them again on M2 and M4 outside those regions (run 20). A pass ends the loop
 early when no such trunk is left. The guides of the nets routed again
 are lifted: a guide box of one global-route cell that holds a pin of the
 net becomes a stack from M1 to M7, and every other box one box on M6 and
 one on M7. Without the lift, a trunk that drives the clock pin of a clock
 gate (``clknet_6_26_0_clk_core``), to which global routing gives the
 signal layers and guides on M2 to M4, runs on M3 and M4 between its pins.
-A trunk that the router rips up in a reroute pass finds its own windows
-closed, and the pass's violations then show it. The obstructions are
+A trunk that the router rips up in a reroute pass finds every layer below
+M6 closed but round its own former wiring, and the pass's violations and
+the count of stray trunks then show it. Each pass names in its log the
+trunks that it routes again and those left with stray wiring. The obstructions are
 removed before the results are written. The settings live in
 ``flow/trunk_route.mk``, an input of the route stage alone, so that a
 change to them starts the flow again at detailed routing.
@@ -270,12 +274,25 @@ the reroute passes                                the first route's obstructions
 One reroute pass of the above in a    26          Four other trunks that the
 session of its own                                router ripped up, on M2 to M4
 A second such pass                    0           None
+Route stage of run 20: three passes,  5           The hclk root's M4 wire of
+each in its own session, M2 to M4                 7.7 um, an M2 wire of 2.5 um
+closed round guides of named trunks               between two pins of a leaf
+                                                  trunk: trunks ripped up
+                                                  outside those regions
+20a: a fourth pass, every layer       0           None
+closed over the die
+20b: the trunk steps with every       0           None, after one reroute pass
+layer closed over the die, from
+run 20's global route
 ====================================  ==========  ===============================
 
-The last two rows ran as drafts in a scratch folder on the trunk pass's
-database alone. The route stage with its reroute passes in sessions of
-their own, as committed, has not been run; its scripts were run only with
-the router replaced by a stub, and no routed block has yet met the rule.
+Trials 19e, 19f and 20a ran as drafts in a scratch folder, 20b as the
+route stage's trunk steps at the commit that closes every layer over the
+die, each on the trunk pass's database alone (Kiewa-MQD run log, runs 19
+and 20). Run 20, the full flow with three passes and M2 to M4 closed only
+round the guides, gave SIGNOFF PASS with 5 exceptions on the routed block.
+The route stage with every layer closed over the die has not been run to
+its end, and no routed block has yet met the rule.
 
 The trunk pass can repair none of its violations later, since the second
 pass holds the trunks, so a trunk pass that does not reach zero would leave

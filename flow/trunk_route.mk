@@ -30,14 +30,19 @@ export TRUNK_CLOSED_LAYERS ?= M5
 # Reroute passes after the trunk pass for the trunks with wiring below M6
 # beyond 2 um of their own pins, each in a session of its own and each
 # ending the loop when none is left (trunk_route_reroute.tcl). Their guides
-# are lifted to M6 and M7, and the layers named are open only round their
-# own pins and the other trunks' wiring: M5 over the die, M2 to M4 round
-# their guides. In run 19 the trunk pass with windows of 0.3 um left 124
-# such shapes on 29 nets; reroute passes in the trunk pass's session left
-# 11 exceptions whatever their obstructions, since the router keeps the
-# obstructions of its first call; one pass in a session of its own left 26
-# on 4 other trunks that it had ripped up, and a second such pass none.
-export TRUNK_REROUTE_PASSES ?= 3
+# are lifted to M6 and M7, and the layers named are closed over the whole
+# die but round their own pins and the other trunks' wiring. In run 19 the
+# trunk pass with windows of 0.3 um left 124 such shapes on 29 nets;
+# reroute passes in the trunk pass's session left 11 exceptions whatever
+# their obstructions, since the router keeps the obstructions of its first
+# call; one pass in a session of its own left 26 on 4 other trunks that it
+# had ripped up, and a second such pass none. In run 20, with M2 to M4
+# closed only round the guides of the trunks named, three passes left 2
+# trunks that the router had ripped up and routed again on M2 and M4
+# elsewhere (29, 2, 1 and 2 trunks); a fourth pass with every layer closed
+# over the die left none (trial 20a). The bound is 4 passes, each about
+# 10 minutes, run only while a stray trunk is left.
+export TRUNK_REROUTE_PASSES ?= 4
 export TRUNK_REROUTE_LAYERS ?= M2 M3 M4 M5
 
 trunk_route_run = ($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(KIEWA_FLOW_DIR)/trunk_route_$(1).tcl \

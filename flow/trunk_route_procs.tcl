@@ -243,11 +243,13 @@ proc lift_guides {net} {
 # Obstructions of a reroute pass: the layers of TRUNK_REROUTE_LAYERS open
 # only round the pins of the trunks routed again (window_reach) and round
 # the wiring on each layer, and the vias landing on it, that the other
-# trunks keep, widened by 0.1 um; the layers of TRUNK_CLOSED_LAYERS over the
-# whole die, the others within 2 um of the lifted guides of the trunks
-# routed again. Call after lift_guides.
+# trunks keep, widened by 0.1 um, each over the whole die. Run 20 closed M2
+# to M4 only within 2 um of the lifted guides of the trunks routed again;
+# the router then ripped up trunks that the pass did not name, outside
+# those regions, and routed them again on M4 (the hclk root, 7.7 um) and
+# M2, so every layer is now closed over the die. Call after lift_guides.
 proc reroute_obstructions {block trunks strays window_reach} {
-  global dbu closed_layers reroute_layers
+  global dbu reroute_layers
   # Wiring of the trunks that stay, by layer, with the vias that land on
   # each layer, widened by 0.1 um
   set margin [expr {round(0.1 * $dbu)}]
@@ -289,36 +291,11 @@ proc reroute_obstructions {block trunks strays window_reach} {
     }
   }
 
-  # Regions of the trunks routed again: their lifted guides, widened by 2 um
-  set reach [expr {round(2.0 * $dbu)}]
-  set regions {}
-  foreach net $strays {
-    set x0 {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {$x0 eq {}} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
-    }
-    lappend regions [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-  }
-
   set obstructions {}
   set windows [pin_boxes $strays $window_reach]
   foreach layer_name $reroute_layers {
     set open_boxes [concat $windows [dict get $kept $layer_name]]
-    if {$layer_name in $closed_layers} {
-      lappend obstructions {*}[close_outside $block $open_boxes [list $layer_name]]
-    } else {
-      foreach region $regions {
-        lappend obstructions {*}[close_outside $block $open_boxes [list $layer_name] $region]
-      }
-    }
+    lappend obstructions {*}[close_outside $block $open_boxes [list $layer_name]]
   }
   return $obstructions
 }

@@ -50,6 +50,9 @@ foreach net $trunks {
   }
 }
 puts "Reroute pass: $stray_count stray shapes on [llength $strays] trunk nets"
+foreach net $strays {
+  puts "Reroute pass: [$net getName] has [stray_shapes $net] stray shapes"
+}
 if {[llength $strays] == 0} {
   write_strays 0
   exit
@@ -99,7 +102,9 @@ set markers [regexp -all -line {^violation type} [read $stream]]
 close $stream
 set left 0
 foreach net $trunks {
-  if {[stray_shapes $net] > 0} {
+  set count [stray_shapes $net]
+  if {$count > 0} {
+    puts "Reroute pass: [$net getName] left with $count stray shapes[expr {$net in $strays ? {} : {, not routed again by name}}]"
     incr left
   }
 }

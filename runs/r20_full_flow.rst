@@ -170,7 +170,41 @@ Trunk report           failed, 5 segments off M6 and M7 outside pin access
 
 Every bad case failed as it must.
 
-5 Not run or not checked
+5 Trials after run 20
+=====================
+
+Two trials of the reroute passes with every layer of
+``TRUNK_REROUTE_LAYERS`` (M2 to M5) closed over the whole die, but round
+the pins of the trunks named (0.3 um) and round the wiring of the other
+trunks (0.1 um), ran on 10 threads in run 20's checkout after its sign-off
+run, in flow variants of their own. 20a ran one such pass, as a copy of
+``flow/trunk_route_reroute.tcl`` and ``flow/trunk_route_procs.tcl`` with
+that change in a scratch folder, on run 20's ``5_2_route_trunk.odb`` after
+its third pass. It named the two trunks of section 1, built 12,452
+obstructions (2,929 in run 20's third pass), had 12 router violations after
+the first iteration and none at the end, and left no stray trunk. The
+trunk report on its database passed::
+
+  ok    trunk        1521 trunk nets on M6 and M7 outside pin access
+
+20b ran the route stage's trunk steps of the flow as committed after this
+record (``do-5_2_route_trunk``, every reroute pass with the die closed, up
+to four passes) from run 20's global route, and was stopped when the
+second pass began.
+
+Its trunk pass (8 min 40 s, 22.1 GB) found the same 124 stray shapes on
+29 trunks; the first reroute pass (13 min 36 s, 21.9 GB, 12,589
+obstructions) routed them again with no router violation left and left no
+stray trunk, so the loop ended after one pass, and the trunk report on
+``5_2_route_trunk.odb`` passed::
+
+  Reroute pass: 0 router violations left on the trunks, 0 trunk nets with stray wiring
+  ok    trunk        1521 trunk nets on M6 and M7 outside pin access
+
+Neither trial ran the second pass, the ECO or sign-off, so no routed block
+with this change exists yet.
+
+6 Not run or not checked
 ========================
 
 - The trunk rule is not met: the signed-off block has 5 exceptions on 2

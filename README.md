@@ -184,7 +184,13 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   root and an M2 wire of 2.5 um between two pins of
   `clknet_leaf_240_clk_core` (record: run 20). The cause of the 444, steps
   of M6 trunks round the power grid's via stacks, is gone (Kiewa-MQD
-  layout checks, section 5.4).
+  layout checks, section 5.4). Since run 20 each reroute pass closes M2 to
+  M5 over the whole die but round the named trunks' pins and the other
+  trunks' wiring, and up to four passes run. Trial 20b ran those trunk
+  steps from run 20's global route and reached 0 exceptions after one
+  reroute pass on the trunk pass's database; the route stage with it has
+  not been run to its end, nor the ECO or sign-off, so HEAD's route stage
+  is not the signed-off one (run 20's is that of c579101).
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
   holds among the trunks alone, and the join takes the rule off.
