@@ -33,6 +33,8 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 18     b5f9537   Release 1.1, SIGNOFF PASS     +0.8    0.0     +7.0     0         0       11,748
 19     d35a5b5+  Trunk pass trials             .       .       .        0         0       .
 20     c579101   Clean checkout, SIGNOFF PASS  +1.1    0.0     +6.5     0         0       11,748
+20a    c579101+  Trunk pass trial, die closed  .       .       .        0         0       .
+20b    7c5c583   Trunk pass trial, die closed  .       .       .        0         0       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -126,3 +128,10 @@ read as run 08's are, from a second sign-off run in the same checkout with
 the views of that database committed; it gave SIGNOFF PASS, and the trunk
 report 5 exceptions on 2 trunk nets (record: run 20, full flow with the
 trunk reroute passes).
+Runs 20a and 20b are trials of the reroute passes with every layer below
+M6 closed over the whole die, on run 20's databases in flow variants of
+their own: 20a one such pass as a draft after run 20's third pass (marked
+c579101+), 20b the route stage's trunk steps of commit 7c5c583 from run
+20's global route, stopped when the second pass began. Their DRC column
+holds the router's violations left on the trunks; both left 0 trunk
+exceptions on the trunk pass's database (record: run 20, section 5).
