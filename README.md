@@ -25,7 +25,10 @@ the views of the new database had been committed; the first one failed its
 rebuilt check on the views of run 16 and was stopped. The trunk rule of the
 specification, which the sign-off command does not judge and the project's
 own trunk report checks, is not met (5 exceptions), so `make signoff`
-ends with a failure and that rule stays open in `signoff/pending`.
+ends with a failure and that rule stays open in `signoff/pending`: **the
+design is not signed off** against the whole specification. The attempts
+at that rule are recorded there, the best signed-off block (run 20) at 5
+exceptions.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -90,7 +93,7 @@ on the placed database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 29 minutes on a clean clone with an empty HOME (commit b5f9537), beside a sign-off run.
+It took 15 minutes on a clean clone with an empty HOME (881 s at commit 9677f70, 900 s at c579101 beside the first stages of run 20).
 
 Other targets:
 
