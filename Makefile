@@ -55,7 +55,12 @@ ci: bench unit xprop xprop-bad trunk-report-bad place signoff-early check-floorp
 # whatever the others give; the target fails if any of them failed. The
 # views come first, since sign-off compares the committed LEF and Liberty
 # files with the ones just built, and the SDC check follows sign-off,
-# whose slack it must match.
+# whose slack it must match. A run that renews the records
+# (SIGNOFF_RECORD=--record) also copies the LEF and Liberty files just
+# built to views/ before sign-off starts, for a commit with runs/signoff.csv;
+# in run 20 they were copied by hand as sign-off started, and its rebuilt
+# check read the old ones first. A run without it holds the committed
+# views to the built ones.
 OWN_CHECKS := check-outline check-skew check-slvt trunk-report scan-shift scan-shift-bad \
               check-outline-bad check-skew-bad check-slvt-bad \
               xprop xprop-bad trunk-report-bad
@@ -63,6 +68,7 @@ OWN_CHECKS := check-outline check-skew check-slvt trunk-report scan-shift scan-s
 signoff: $(SIGNOFF_STAGE)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then $(MAKE) --no-print-directory views-commit || status=1; fi; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-sdc-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
