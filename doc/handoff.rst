@@ -470,8 +470,9 @@ SDC ``func``              Setup 1.100 ps at SS against sign-off's 1.100 ps, hold
                           and 6.903 ps, at most 0.660 ps apart)
 SDC ``shift``             Setup 899.131 ps at SS against 899.974 ps, hold 6.116 ps at FF
                           against 6.484 ps, at most 0.843 ps apart
-Bad cases                 ``make views-check-bad`` was not run on run 20's views. On run
-                          08 each of the three checks failed on its spoiled views
+Bad cases                 ``make views-check-bad``, run after sign-off: each of the three
+                          checks failed on its spoiled views with the items of section 10
+                          (SDC: setup -13.074 ps at SS against 1.100 ps)
 Trunk report              Failed, with 5 exceptions on 2 of 1,521 trunk nets (run 17: 444)
 ========================  ===================================================================
 

@@ -216,7 +216,11 @@ with this change exists yet.
   own SDC check ran with no sign-off report.
 - No release run was made on run 20; release 1.1 (run 18) stays the last
   release.
-- ``make views-check-bad`` was not run on run 20's views.
+- ``make views-check-bad`` was run on run 20's views after the record
+  above, in the same checkout. Each of the three checks failed on its
+  spoiled views with the items that must fail (abstract: ``pins``,
+  ``plan``, ``passthrough``; stream: ``pins``; SDC: setup -13.074 ps at
+  SS against sign-off's 1.100 ps), and the target ended with status 0.
 - The figures of the integration notes and of the hand-off views document
   are run 17's and were not measured again on run 20's database, apart
   from those in this record.
