@@ -12,22 +12,20 @@ east edge, and passes the 288-bit execution-report bus from its north edge
 to its south edge, so that copies stacked north to south form one bus. The
 views are described in Kiewa-MQD hand-off views.
 
-Every figure below is from run 17 and is marked with the check or view
-that gave it. Run 17 is ``make signoff`` at commit 5459293. It reused the
-flow stages and the timing ECO (flow variant ``eco``) of run 16 by their
-content keys, so its routed database is that of run 16's timing ECO, and it
-built the views from that database before sign-off. A figure that run 17
-did not measure is that of run 08 and is marked so. Run 17's sign-off found
-0 router violations and gave SIGNOFF PASS with 29 checks passed. Slew is
-within 160 ps at every corner (worst 149.1 ps at SS). The block's own trunk
-report still finds 444 exceptions, and that rule of the layout checks stays
-open. Run 20 (``make signoff`` from a clean checkout of commit c579101, every
-stage run again) gave SIGNOFF PASS on a new database with the same netlist
-size and 5 trunk exceptions, and its Liberty files replace run 17's under
-``views/``; the figures below were not measured again on it, apart from
-those that the Kiewa-MQD run log, run 20, gives (setup +1.1 ps at SS, hold
-+6.5 ps at FF, clock slew 56.9 ps at TT, the same power and drop). The functional clock is ``clk_core`` at 805.66 MHz (1,241.2 ps), and
-the timing figures carry the long-life grade.
+Every figure below is from run 20 and is marked with the check or view
+that gave it. Run 20 is ``make signoff`` from a clean checkout of commit
+c579101 on a machine with no build results, so every flow stage ran again,
+from synthesis to the timing ECO (flow variant ``eco``). The views were
+built from the ECO's database, and the LEF and Liberty files under
+``views/`` are those of run 20. The sign-off figures are those of the
+second sign-off run in that checkout, which started once those views were
+committed. Figures marked "database, run 20" were read from the ECO's
+database after the run. Run 20's sign-off found 0 router violations and
+gave SIGNOFF PASS with 29 checks passed. Slew is within 160 ps at every
+corner (worst 149.1 ps at SS). The block's own trunk report finds 5
+exceptions on 2 of 1,521 trunk nets, and that rule of the layout checks
+stays open. The functional clock is ``clk_core`` at 805.66 MHz
+(1,241.2 ps), and the timing figures carry the long-life grade.
 
 2 Placement
 ===========
@@ -41,10 +39,10 @@ section 13). Its figures are given in the following table.
 ==========================  ==============================  ==========================
 Item                        Value                           Source
 ==========================  ==============================  ==========================
-Outline (LEF size)          208.738 x 229.412 um            Abstract, run 17
-Core                        206.712 x 227.070 um, from      Sign-off report, run 17,
-                            (1.026, 1.080) um               origin of run 08
-Ring between core and edge  1.026 um west, 1.000 um east,   Sign-off report, run 08
+Outline (LEF size)          208.738 x 229.412 um            Abstract, run 20
+Core                        206.712 x 227.070 um, from      Sign-off report and
+                            (1.026, 1.080) um               database, run 20
+Ring between core and edge  1.026 um west, 1.000 um east,   Database, run 20
                             1.080 um south, 1.262 um north
 Orientations                R0 and MY                       Pin plan
 Origin, R0                  x a multiple of 0.048 um,       Pin tracks
@@ -64,13 +62,14 @@ tracks only with the origins given above.
 -------------------------
 
 The block needs no keep-out outside its outline. Its ring of 1.0 to 1.26 um
-holds no cells, but the router's wires run in it on M2 to M6, some within
-0.03 um of the edge on run 08's database. Run 17 did not measure this
-distance. The abstract blocks M1 to M7 over the whole outline except
+holds no cells, but the router's wires and via landings run in it on M2 to
+M6. The nearest one that overlaps no pin of its layer lies 0.025 um from
+the edge, on M4 (database, run 20). The router's patches are not counted in
+that figure. The abstract blocks M1 to M7 over the whole outline except
 0.24 um strips along the edges that carry pins on that layer, where the top
 reaches the pins from outside, and blocks every piece of wiring that
 reaches into those strips. The stream check found no metal of the block
-outside the abstract's pins and obstructions (run 17), so the top's own
+outside the abstract's pins and obstructions (run 20), so the top's own
 spacing to the abstract keeps it clear of the block. M8 is blocked under
 the M9 straps. Top routing on M8 and M9 may cross the block elsewhere,
 clear of the supply pins.
@@ -89,7 +88,7 @@ leaves a gap of 0.028 um that the top closes with an M5 piece on each of the
 -----------
 
 Every pin is 0.24 um deep from the edge. West and east pins alternate
-between M4 and M6 along the edge. The pins of run 17's abstract are listed
+between M4 and M6 along the edge. The pins of run 20's abstract are listed
 by edge in the following table.
 
 =====  =======================================  =====  ======  ====================
@@ -121,21 +120,21 @@ bus by 2n cycles.
 Bit ``i`` of ``pt_in`` and bit ``i`` of ``pt_out`` lie at the same x, so that
 the bits of abutted copies meet. The abstract check compared the x range of
 all 288 pairs, in the abstract and in the routed database, and found them
-equal (run 17). The pass-through path between two abutted copies, timed on
+equal (run 20). The pass-through path between two abutted copies, timed on
 the models with both clock pins reaching the edge at once, is given in the
 following table.
 
 ======  ==========  ==========  =======================================
 Corner  Setup (ps)  Hold (ps)   Source
 ======  ==========  ==========  =======================================
-SS      682.5       102.5       Two copies on the models, run 17
-FF      942.8       56.8        Two copies on the models, run 17
+SS      683.2       103.3       Two copies on the models, run 20
+FF      940.5       57.4        Two copies on the models, run 20
 ======  ==========  ==========  =======================================
 
 The figures take the mode's uncertainty (37 ps for setup, 8 ps for hold)
 and a clock slew of 25 ps at both clock pins. Any skew between the clock
 pins of two copies adds to or takes from them one for one, so at FF the
-lower copy's clock pin may see the edge at most 56 ps after the upper
+lower copy's clock pin may see the edge at most 57 ps after the upper
 copy's.
 
 3 Power
@@ -147,7 +146,7 @@ copy's.
 The block's supply pins are its M9 straps, which run north to south over
 the core. M8 straps over the SRAMs join the M9 straps inside the block and
 are also pins, but the top connects to the M9 straps. The straps of run
-17's abstract are given in the following table, for R0.
+20's abstract are given in the following table, for R0.
 
 ======  =====  ============  =========================  ====================
 Net     Count  Width (um)    x of the west edge (um)    y (um)
@@ -174,15 +173,15 @@ drops of the two levels add, are given in the following table.
 ================================  ================  ================  ==========================
 Item                              VDD               VSS               Source
 ================================  ================  ================  ==========================
-Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 17
-Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 17
-Block drop                        0.69% (4.82 mV)   0.64% (4.45 mV)   Sign-off ir, run 17
+Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 20
+Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 20
+Block drop                        0.69% (4.83 mV)   0.64% (4.45 mV)   Sign-off ir, run 20
 Left to the top                   1.81%             1.86%             2.5% less the block drop
 ================================  ================  ================  ==========================
 
 At 0.70 V the top's share is 12.7 mV on VDD and 13.1 mV on VSS at each
 copy's M9 pins. The flow's own drop analysis, with its default activity,
-read 14.0 mV on VDD at SS on run 08's database (Kiewa-MQD run log, run 08).
+read 13.8 mV on VDD at SS in the final report of run 20's timing ECO.
 The sign-off figure, from the bench's activity, is the one budgeted here.
 
 4 Clocks
@@ -199,17 +198,17 @@ early derate on the earliest figure and its late derate on the latest.
 =========  ======  =============  =============  ===========================
 Clock      Corner  Earliest (ps)  Latest (ps)    Source
 =========  ======  =============  =============  ===========================
-clk_core   SS      241.0          339.6          Model ``kiewa_mqd_ss.lib``,
-                                                 run 17
-clk_core   FF      153.9          214.1          Model ``kiewa_mqd_ff.lib``,
-                                                 run 17
-hclk       SS      111.9          160.8          Model, run 17
-hclk       FF      67.1           99.9           Model, run 17
+clk_core   SS      239.0          337.3          Model ``kiewa_mqd_ss.lib``,
+                                                 run 20
+clk_core   FF      152.3          212.2          Model ``kiewa_mqd_ff.lib``,
+                                                 run 20
+hclk       SS      112.3          160.9          Model, run 20
+hclk       FF      67.3           99.8           Model, run 20
 =========  ======  =============  =============  ===========================
 
-On run 17, ``make check-skew`` found the latest ``clk_core`` arrival at a
-register and not at an SRAM clock pin, at SS and at FF. The models
-give the figures at slews of 10 to 90 ps.
+On run 20, ``make check-skew`` found the latest ``clk_core`` arrival at a
+register and not at an SRAM clock pin, at SS and at FF. The models give the
+figures at slews of 10 to 90 ps.
 
 4.2 Mean arrival
 ----------------
@@ -222,13 +221,13 @@ below.
 =========  ==================  ==================  ==========================
 Clock      Mean at SS (ps)     Mean at FF (ps)     Source
 =========  ==================  ==================  ==========================
-clk_core   306.9               186.2               Sign-off clocks, run 17
-hclk       140.4               81.5                Sign-off clocks, run 17
+clk_core   304.1               183.8               Sign-off clocks, run 20
+hclk       140.6               81.5                Sign-off clocks, run 20
 =========  ==================  ==================  ==========================
 
-Every register on a ``clk_core`` port path lies within 21.4 ps of the mean at
+Every register on a ``clk_core`` port path lies within 22.0 ps of the mean at
 SS, and every one on an ``hclk`` port path within 12.1 ps (sign-off clocks,
-run 17). The top balances its tree so that its launching and capturing
+run 20). The top balances its tree so that its launching and capturing
 registers see the edge when the block's registers see it on average, that
 is this mean after the edge at the input of the assumed driver. ``hclk`` is
 asynchronous to ``clk_core``, and the top must not time paths between them.
@@ -258,8 +257,8 @@ Ports                              Clock      func (ps)     shift (ps)
 
 The hand-off SDC states each budget as a ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at SS and FF together. On run 17 these are
-``u_parser.p1[39]$_DFF_P_/CLK`` for ``clk_core`` and
+nearest the mean arrival at SS and FF together. On run 20 these are
+``u_order_seq.g_queue[2].held[109]$_DFF_P_/CLK`` for ``clk_core`` and
 ``u_ahb_slave.write_high[16]$_DFF_P_/CLK`` for ``hclk``. The drivers and
 loads stand as ``set_driving_cell`` and ``set_load``. A top that times the
 block through its models needs no budget, since it times its own paths to
@@ -347,7 +346,7 @@ Chain    Input           Output           Clock     Flops      Polarity
 =======  ==============  ===============  ========  =========  =====================
 
 The lengths and polarities, and the 16 flops outside the chains, are those
-of the scan-shift simulation of run 17 (Kiewa-MQD scan and reset
+of the scan-shift simulation of run 20 (Kiewa-MQD scan and reset
 simulations, section 1). ``scan_en`` is the scan enable of every scan flop
 and the test enable of every clock gate. In mode ``func`` it must be held
 low. In mode ``shift`` it is a ``clk_core`` input
@@ -376,7 +375,7 @@ rest on them are therefore estimates:
 - arcs whose paths pass through an SRAM, timed with the typical view at
   every corner and a derate of 1.144 late and 0.900 early,
 - the insertion delay to the SRAM clock pins, which load 25 fF each,
-- the power of the SRAMs (47.4 of 64.2 mW on run 17) and the static drop
+- the power of the SRAMs (47.4 of 64.2 mW on run 20) and the static drop
   that follows from it,
 - the stream, whose 13 SRAM instances refer to cells without shapes
   (Kiewa-MQD hand-off views, section 3.1).
