@@ -356,6 +356,22 @@ without wires. Every one of the 37 markers names one of 5 of those nets,
 and the router had to route them again in a packed area (section 5). Why
 the full reroute met the same markers at the same places is not known.
 
+The cause of the DRT-1231 on the spare flops was read from run 20's
+databases with ``pin_access`` sessions and no detailed route. Both flops
+are ``SDFHx1_ASAP7_75t_L`` in orientation MX at x = 166.050 um, in one pin
+access class of 2,812 instances. The route stage's second pass builds its
+session from the trunk pass's DEF, and there the class gets four M2 access
+points on D, at 315, 351, 387 and 423 nm from the cell origin. Every
+session built from a database, the ECO's included, gets only the first
+three. The second pass ended the tie nets' M2 stubs on the fourth point
+(x = 166.473 um). In the router's second iteration a worker boundary falls
+at x = 166.440 um, between that stub end and the three points that the
+ECO knows, so the worker holding the stub finds no access point of the
+pin and stops. Why the DEF-built session finds the fourth point is not
+known. Four scan inputs of ``u_apply`` have stub ends on a boundary of the
+third iteration's grid, which the ECO's router has not reached so far.
+The stage's FLW-0998 step passes the error, at a cost of about 14 minutes.
+
 Should the full run also end with violations, every signal net named in
 its marker report loses its wire, an incremental global route gives those
 nets new guides, and the routing is run again (FLW-0985). The stage makes

@@ -172,7 +172,12 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   (runs 13 and 14; the margin is now 0 ps and such nets are named by
   FLW-0979); and the router's DRT-1231 on `spare_29_0/D` and
   `spare_35_0/D`, untouched spare flops, on every ECO from run 13 on,
-  passed by routing their tie nets again. Its cause is not known.
+  passed by routing their tie nets again. The route stage's second pass,
+  whose session is built from a DEF, ends both tie nets on an access point
+  that sessions built from the database do not have, and the ECO's router
+  then finds none within its worker (Kiewa-MQD timing ECO flow, section 6).
+  Why the DEF-built session has that point is not known, and the flow is
+  not changed yet.
 - Setup at SS is met by 1.1 ps and hold at FF by 6.5 ps (run 20). Flat timing of
   the gateway top, with the block's netlist and SPEF, has not been run, so
   how much of the hold margin is left there is not known.
