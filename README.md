@@ -175,7 +175,7 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   passed by routing their tie nets again. The route stage's second pass,
   whose session is built from a DEF, ends both tie nets on an access point
   that sessions built from the database do not have, and the ECO's router
-  then finds none within its worker (Kiewa-MQD timing ECO flow, section 6).
+  then finds none within its worker (Kiewa-MQD timing ECO, section 6).
   Why the DEF-built session has that point is not known, and the flow is
   not changed yet.
 - Setup at SS is met by 1.1 ps and hold at FF by 6.5 ps (run 20). Flat timing of
