@@ -435,49 +435,47 @@ Check                    Spoiled view                                        Ite
 11 Status
 =========
 
-The views were last built by ``make views`` in run 20, which is ``make
-signoff`` from a clean checkout of commit c579101 with every stage run from
-an empty build folder; its database is that of run 20's timing ECO (flow
-variant ``eco``). Every view and every check passed but the trunk report,
-which fails its check (5 exceptions on 1,521 trunk nets) and is left out,
-so ``make views`` ended with a failure, as it must while a check fails.
-``make views-commit`` copied the LEF and the six Liberty files to
-``views/`` as the first sign-off run started; that run's rebuilt check had
-read the files of run 16 first and failed (6 of 7 items), and it was
-stopped. The second sign-off run found the committed files equal to those
-in ``build/views`` (``rebuilt``, 7 of 7 items). ``make views-sdc-check``,
-run by hand once that run had ended, wrote both SDCs once more and passed
-in both modes at SS and FF. ``make views-check`` was not run on its own.
-The results of the checks are given below, with run 17's for the SDCs.
+The views were last built by ``make views`` in run 21, which is ``make
+signoff`` in a clean checkout of commit eddf0f6; its database is that of
+run 21's timing ECO (flow variant ``eco``), routed again from run 20's
+global route. Every view and every check passed, the trunk report
+included, so ``make views`` ended with status 0. ``make views-commit``
+then copied the LEF and the six Liberty files to ``views/``, and the
+sign-off run that followed found the committed files equal to those in
+``build/views`` (``rebuilt``, 7 of 7 items). The chain's ``make
+views-sdc-check`` wrote both SDCs once more and passed in both modes at SS
+and FF. ``make views-check`` was not run on its own. The results of the
+checks are given below, with run 20's for the bad cases.
 
 ========================  ===================================================================
-Check                     Run 20
+Check                     Run 21
 ========================  ===================================================================
 Abstract                  1,233 ports equal to the database's, 21,706 M8 supply shapes
                           pinned or obstructed, 288 pass-through bits at one x, every pin
                           on the plan
 Stream                    1,707 pin shapes drawn, no metal outside pins and obstructions,
                           the three SRAM cells empty
-Models, SS                Setup -0.5 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
+Models, SS                Setup -0.6 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
                           -0.3 to +0.1 ps against the block, over 1,000 input and 1,450
                           output arcs
-Models, FF                Setup -0.6 to +0.5 ps, hold -0.5 to +0.6 ps, clock to output
+Models, FF                Setup -0.7 to +0.5 ps, hold -0.5 to +0.6 ps, clock to output
                           -0.4 to +0.1 ps against the block
-Stacked copies            Pass-through slack 683.2 ps setup and 103.3 ps hold at SS,
-                          940.5 ps and 57.4 ps at FF
-SDC ``func``              Setup 1.100 ps at SS against sign-off's 1.100 ps, hold 6.116 ps
-                          at FF against 6.484 ps, at most 0.822 ps apart (run 17: 0.835
-                          and 6.903 ps, at most 0.660 ps apart)
-SDC ``shift``             Setup 899.131 ps at SS against 899.974 ps, hold 6.116 ps at FF
-                          against 6.484 ps, at most 0.843 ps apart
-Bad cases                 ``make views-check-bad``, run after sign-off: each of the three
-                          checks failed on its spoiled views with the items of section 10
-                          (SDC: setup -13.074 ps at SS against 1.100 ps)
-Trunk report              Failed, with 5 exceptions on 2 of 1,521 trunk nets (run 17: 444)
+Stacked copies            Pass-through slack 682.7 ps setup and 103.2 ps hold at SS,
+                          940.1 ps and 57.4 ps at FF
+SDC ``func``              Setup 1.707 ps at SS against sign-off's 1.707 ps, hold 6.444 ps
+                          at FF against 6.534 ps, at most 0.386 ps apart (run 20: at most
+                          0.822 ps apart)
+SDC ``shift``             Setup 900.012 ps at SS against 899.651 ps, hold 6.444 ps at FF
+                          against 6.534 ps, at most 0.386 ps apart
+Bad cases                 Not run on run 21's views. On run 20's, ``make views-check-bad``
+                          made each of the three checks fail on its spoiled views with the
+                          items of section 10 (SDC: setup -13.074 ps at SS against 1.100 ps)
+Trunk report              Passed, 1,521 trunk nets on M6 and M7 outside pin access, 0
+                          exceptions (run 20: 5, run 17: 444)
 ========================  ===================================================================
 
-The netlist step's log of run 20 reads ``netlist matches .../eco/6_final.v,
-354358 lines``. Run 20's sign-off found 0 router violations and every slew
+The netlist step's log of run 21 reads ``netlist matches .../eco/6_final.v,
+354358 lines``. Run 21's sign-off found 0 router violations and every slew
 within 160 ps (worst 149.1 ps at SS), and gave SIGNOFF PASS with 29 checks
-passed. The block's own trunk report finds 5 exceptions, and that rule of
-the layout checks stays open.
+passed. The block's own trunk report finds no exception, and the trunk
+report joins the hand-off views.

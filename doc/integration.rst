@@ -12,19 +12,18 @@ east edge, and passes the 288-bit execution-report bus from its north edge
 to its south edge, so that copies stacked north to south form one bus. The
 views are described in Kiewa-MQD hand-off views.
 
-Every figure below is from run 20 and is marked with the check or view
-that gave it. Run 20 is ``make signoff`` from a clean checkout of commit
-c579101 on a machine with no build results, so every flow stage ran again,
-from synthesis to the timing ECO (flow variant ``eco``). The views were
-built from the ECO's database, and the LEF and Liberty files under
-``views/`` are those of run 20. The sign-off figures are those of the
-second sign-off run in that checkout, which started once those views were
-committed. Figures marked "database, run 20" were read from the ECO's
-database after the run. Run 20's sign-off found 0 router violations and
-gave SIGNOFF PASS with 29 checks passed. Slew is within 160 ps at every
-corner (worst 149.1 ps at SS). The block's own trunk report finds 5
-exceptions on 2 of 1,521 trunk nets, and that rule of the layout checks
-stays open. The functional clock is ``clk_core`` at 805.66 MHz
+Every figure below is from run 21 and is marked with the check or view
+that gave it. Run 21 is ``make signoff`` in a clean checkout of commit
+eddf0f6. Its stages up to the global route were taken by their content
+keys from run 20, which had run every stage from an empty build folder,
+and the route stage, the final stage and the timing ECO (flow variant
+``eco``) ran again. The views were built from the ECO's database, and the
+LEF and Liberty files under ``views/`` are those of run 21. Figures marked
+"database, run 21" were read from the ECO's database after the run. Run
+21's sign-off found 0 router violations and gave SIGNOFF PASS with 29
+checks passed. Slew is within 160 ps at every corner (worst 149.1 ps at
+SS), and the block's own trunk report finds no exception on its 1,521
+trunk nets. The functional clock is ``clk_core`` at 805.66 MHz
 (1,241.2 ps), and the timing figures carry the long-life grade.
 
 2 Placement
@@ -39,10 +38,10 @@ section 13). Its figures are given in the following table.
 ==========================  ==============================  ==========================
 Item                        Value                           Source
 ==========================  ==============================  ==========================
-Outline (LEF size)          208.738 x 229.412 um            Abstract, run 20
+Outline (LEF size)          208.738 x 229.412 um            Abstract, run 21
 Core                        206.712 x 227.070 um, from      Sign-off report and
-                            (1.026, 1.080) um               database, run 20
-Ring between core and edge  1.026 um west, 1.000 um east,   Database, run 20
+                            (1.026, 1.080) um               database, run 21
+Ring between core and edge  1.026 um west, 1.000 um east,   Database, run 21
                             1.080 um south, 1.262 um north
 Orientations                R0 and MY                       Pin plan
 Origin, R0                  x a multiple of 0.048 um,       Pin tracks
@@ -64,12 +63,12 @@ tracks only with the origins given above.
 The block needs no keep-out outside its outline. Its ring of 1.0 to 1.26 um
 holds no cells, but the router's wires and via landings run in it on M2 to
 M6. The nearest one that overlaps no pin of its layer lies 0.025 um from
-the edge, on M4 (database, run 20). The router's patches are not counted in
+the edge, on M4 (database, run 21). The router's patches are not counted in
 that figure. The abstract blocks M1 to M7 over the whole outline except
 0.24 um strips along the edges that carry pins on that layer, where the top
 reaches the pins from outside, and blocks every piece of wiring that
 reaches into those strips. The stream check found no metal of the block
-outside the abstract's pins and obstructions (run 20), so the top's own
+outside the abstract's pins and obstructions (run 21), so the top's own
 spacing to the abstract keeps it clear of the block. M8 is blocked under
 the M9 straps. Top routing on M8 and M9 may cross the block elsewhere,
 clear of the supply pins.
@@ -88,7 +87,7 @@ leaves a gap of 0.028 um that the top closes with an M5 piece on each of the
 -----------
 
 Every pin is 0.24 um deep from the edge. West and east pins alternate
-between M4 and M6 along the edge. The pins of run 20's abstract are listed
+between M4 and M6 along the edge. The pins of run 21's abstract are listed
 by edge in the following table.
 
 =====  =======================================  =====  ======  ====================
@@ -120,15 +119,15 @@ bus by 2n cycles.
 Bit ``i`` of ``pt_in`` and bit ``i`` of ``pt_out`` lie at the same x, so that
 the bits of abutted copies meet. The abstract check compared the x range of
 all 288 pairs, in the abstract and in the routed database, and found them
-equal (run 20). The pass-through path between two abutted copies, timed on
+equal (run 21). The pass-through path between two abutted copies, timed on
 the models with both clock pins reaching the edge at once, is given in the
 following table.
 
 ======  ==========  ==========  =======================================
 Corner  Setup (ps)  Hold (ps)   Source
 ======  ==========  ==========  =======================================
-SS      683.2       103.3       Two copies on the models, run 20
-FF      940.5       57.4        Two copies on the models, run 20
+SS      682.7       103.2       Two copies on the models, run 21
+FF      940.1       57.4        Two copies on the models, run 21
 ======  ==========  ==========  =======================================
 
 The figures take the mode's uncertainty (37 ps for setup, 8 ps for hold)
@@ -173,15 +172,15 @@ drops of the two levels add, are given in the following table.
 ================================  ================  ================  ==========================
 Item                              VDD               VSS               Source
 ================================  ================  ================  ==========================
-Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 20
-Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 20
-Block drop                        0.69% (4.83 mV)   0.64% (4.45 mV)   Sign-off ir, run 20
+Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 21
+Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 21
+Block drop                        0.69% (4.83 mV)   0.64% (4.45 mV)   Sign-off ir, run 21
 Left to the top                   1.81%             1.86%             2.5% less the block drop
 ================================  ================  ================  ==========================
 
 At 0.70 V the top's share is 12.7 mV on VDD and 13.1 mV on VSS at each
 copy's M9 pins. The flow's own drop analysis, with its default activity,
-read 13.8 mV on VDD at SS in the final report of run 20's timing ECO.
+read 13.8 mV on VDD at SS in the final report of run 21's timing ECO.
 The sign-off figure, from the bench's activity, is the one budgeted here.
 
 4 Clocks
@@ -198,15 +197,15 @@ early derate on the earliest figure and its late derate on the latest.
 =========  ======  =============  =============  ===========================
 Clock      Corner  Earliest (ps)  Latest (ps)    Source
 =========  ======  =============  =============  ===========================
-clk_core   SS      239.0          337.3          Model ``kiewa_mqd_ss.lib``,
-                                                 run 20
-clk_core   FF      152.3          212.2          Model ``kiewa_mqd_ff.lib``,
-                                                 run 20
-hclk       SS      112.3          160.9          Model, run 20
-hclk       FF      67.3           99.8           Model, run 20
+clk_core   SS      238.6          337.2          Model ``kiewa_mqd_ss.lib``,
+                                                 run 21
+clk_core   FF      152.4          212.0          Model ``kiewa_mqd_ff.lib``,
+                                                 run 21
+hclk       SS      111.5          160.3          Model, run 21
+hclk       FF      66.8           99.5           Model, run 21
 =========  ======  =============  =============  ===========================
 
-On run 20, ``make check-skew`` found the latest ``clk_core`` arrival at a
+On run 21, ``make check-skew`` found the latest ``clk_core`` arrival at a
 register and not at an SRAM clock pin, at SS and at FF. The models give the
 figures at slews of 10 to 90 ps.
 
@@ -221,13 +220,13 @@ below.
 =========  ==================  ==================  ==========================
 Clock      Mean at SS (ps)     Mean at FF (ps)     Source
 =========  ==================  ==================  ==========================
-clk_core   304.1               183.8               Sign-off clocks, run 20
-hclk       140.6               81.5                Sign-off clocks, run 20
+clk_core   303.9               183.8               Sign-off clocks, run 21
+hclk       139.9               81.2                Sign-off clocks, run 21
 =========  ==================  ==================  ==========================
 
-Every register on a ``clk_core`` port path lies within 22.0 ps of the mean at
-SS, and every one on an ``hclk`` port path within 12.1 ps (sign-off clocks,
-run 20). The top balances its tree so that its launching and capturing
+Every register on a ``clk_core`` port path lies within 22.2 ps of the mean at
+SS, and every one on an ``hclk`` port path within 12.2 ps (sign-off clocks,
+run 21). The top balances its tree so that its launching and capturing
 registers see the edge when the block's registers see it on average, that
 is this mean after the edge at the input of the assumed driver. ``hclk`` is
 asynchronous to ``clk_core``, and the top must not time paths between them.
@@ -257,8 +256,8 @@ Ports                              Clock      func (ps)     shift (ps)
 
 The hand-off SDC states each budget as a ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at SS and FF together. On run 20 these are
-``u_order_seq.g_queue[2].held[109]$_DFF_P_/CLK`` for ``clk_core`` and
+nearest the mean arrival at SS and FF together. On run 21 these are
+``u_ingress.word_data[86]$_DFF_P_/CLK`` for ``clk_core`` and
 ``u_ahb_slave.write_high[16]$_DFF_P_/CLK`` for ``hclk``. The drivers and
 loads stand as ``set_driving_cell`` and ``set_load``. A top that times the
 block through its models needs no budget, since it times its own paths to
@@ -346,7 +345,7 @@ Chain    Input           Output           Clock     Flops      Polarity
 =======  ==============  ===============  ========  =========  =====================
 
 The lengths and polarities, and the 16 flops outside the chains, are those
-of the scan-shift simulation of run 20 (Kiewa-MQD scan and reset
+of the scan-shift simulation of run 21 (Kiewa-MQD scan and reset
 simulations, section 1). ``scan_en`` is the scan enable of every scan flop
 and the test enable of every clock gate. In mode ``func`` it must be held
 low. In mode ``shift`` it is a ``clk_core`` input
@@ -375,7 +374,7 @@ rest on them are therefore estimates:
 - arcs whose paths pass through an SRAM, timed with the typical view at
   every corner and a derate of 1.144 late and 0.900 early,
 - the insertion delay to the SRAM clock pins, which load 25 fF each,
-- the power of the SRAMs (47.4 of 64.2 mW on run 20) and the static drop
+- the power of the SRAMs (47.4 of 64.2 mW on run 21) and the static drop
   that follows from it,
 - the stream, whose 13 SRAM instances refer to cells without shapes
   (Kiewa-MQD hand-off views, section 3.1).

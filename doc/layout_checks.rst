@@ -284,6 +284,8 @@ closed over the die
 20b: the trunk steps with every       0           None, after one reroute pass
 layer closed over the die, from
 run 20's global route
+Route stage of run 21, the steps of   0           None, after one reroute pass,
+20b                                               and none on the routed block
 ====================================  ==========  ===============================
 
 Trials 19e, 19f and 20a ran as drafts in a scratch folder, 20b as the
@@ -291,8 +293,9 @@ route stage's trunk steps at the commit that closes every layer over the
 die, each on the trunk pass's database alone (Kiewa-MQD run log, runs 19
 and 20). Run 20, the full flow with three passes and M2 to M4 closed only
 round the guides, gave SIGNOFF PASS with 5 exceptions on the routed block.
-The route stage with every layer closed over the die has not been run to
-its end, and no routed block has yet met the rule.
+Run 21, ``make signoff`` with every layer closed over the die, gave SIGNOFF
+PASS, and its trunk report found no exception on the flow's routed block
+or on the timing ECO's (Kiewa-MQD run log, run 21).
 
 The trunk pass can repair none of its violations later, since the second
 pass holds the trunks, so a trunk pass that does not reach zero would leave

@@ -35,6 +35,8 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 20     c579101   Clean checkout, SIGNOFF PASS  +1.1    0.0     +6.5     0         0       11,748
 20a    c579101+  Trunk pass trial, die closed  .       .       .        0         0       .
 20b    7c5c583   Trunk pass trial, die closed  .       .       .        0         0       .
+21     eddf0f6   Route onward, SIGNOFF PASS    +1.7    0.0     +6.5     0         0       11,748
+21a    eddf0f6+  Trunk steps, DEF in order     .       .       .        0         0       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -135,3 +137,14 @@ c579101+), 20b the route stage's trunk steps of commit 7c5c583 from run
 20's global route, stopped when the second pass began. Their DRC column
 holds the router's violations left on the trunks; both left 0 trunk
 exceptions on the trunk pass's database (record: run 20, section 5).
+Run 21 is ``make signoff`` in a clean checkout of commit eddf0f6, with run
+20's build folder, so that the stages up to the global route were reused
+by their keys and the route stage, with every layer below M6 closed over
+the die in its reroute passes, ran again with the final stage and the ECO.
+Its figures are sign-off's on the ECO's database, read as run 08's are. It
+gave SIGNOFF PASS, every own check passed, and the trunk report found 0
+exceptions (record: run 21, sign-off with the trunk rule met).
+Run 21a ran the route stage's trunk steps with the trunk pass's DEF written
+in the block's component order, from run 21's global route (marked
+eddf0f6+), and was stopped early in the second pass; its DRC column holds
+the router's violations left on the trunks (record: run 21, section 5).

@@ -6,11 +6,11 @@ kiewa_mqd,core_area_um2,46938.1
 kiewa_mqd,die_area_um2,47887
 kiewa_mqd,excepted_endpoints,652
 kiewa_mqd,exceptions,10
-kiewa_mqd,hold_slack_ns,0.006484
+kiewa_mqd,hold_slack_ns,0.006534
 kiewa_mqd,max_delays_ns,1.2412
 kiewa_mqd,period_ns,1.2412
-kiewa_mqd,power_mw,64.2191
-kiewa_mqd,setup_slack_ns,0.0011
+kiewa_mqd,power_mw,64.2187
+kiewa_mqd,setup_slack_ns,0.001707
 kiewa_mqd,synth_cells,61024
 kiewa_mqd,timed_endpoints,50648
-kiewa_mqd,wire_length_um,874866
+kiewa_mqd,wire_length_um,874885

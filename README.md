@@ -9,49 +9,45 @@ grade, with 13 SRAM macros, at 805.66 MHz. The RTL synthesizes to about
 61,000 cells; the routed block holds about 81,500 with its clock tree,
 repair buffers and 901 spare cells.
 
-![Routed kiewa_mqd, run 20](runs/r20_routed.png)
+![Routed kiewa_mqd, run 21](runs/r21_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. Run 20 is `make signoff` from a clean checkout of commit c579101
-on a machine with no build results: every stage ran, from synthesis through
-the route stage's trunk pass with its reroute passes to the timing ECO, the
-views and the sign-off. **The sign-off command gave SIGNOFF PASS** with 29
-checks passed, setup, hold and slew met at every corner (record: run 20).
-That verdict comes from a second sign-off run in the same checkout, after
-the views of the new database had been committed; the first one failed its
-rebuilt check on the views of run 16 and was stopped. The trunk rule of the
-specification, which the sign-off command does not judge and the project's
-own trunk report checks, is not met (5 exceptions), so `make signoff`
-ends with a failure and that rule stays open in `signoff/pending`: **the
-design is not signed off** against the whole specification. The attempts
-at that rule are recorded there, the best signed-off block (run 20) at 5
-exceptions.
+`runs/`. Run 21 is `make signoff` in a clean checkout of commit eddf0f6.
+Its stages up to the global route were reused by their content keys from
+run 20, which had run every stage from an empty build folder, and the
+route stage with its trunk pass and reroute pass, the final stage, the
+timing ECO, the views and the sign-off ran again. **The sign-off command
+gave SIGNOFF PASS** with 29 checks passed, setup, hold and slew met at
+every corner, and every own check passed, the trunk report with no
+exception on the routed block, so `make signoff` ended with status 0 and
+`signoff/pending` holds no open item (record: run 21). The design is
+signed off against the whole specification at run 21.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | c579101, run 20, `signoff` bench `test=workload` |
-| Latency, conflict-free entry | at most 14 cycles | 11 | c579101, run 20, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +1.1 ps (func); shift +900.0 ps | c579101, run 20, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | +6.5 ps at FF, +21.6 ps at SS | c579101, run 20, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 136.9 at TT, 131.8 at FF | c579101, run 20, `signoff` electrical (run 10: 9 pins over at SS) |
-| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,515 routed (no fill or taps) | c579101, run 20 |
-| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | c579101, run 20, `signoff` goals |
-| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | c579101, run 20, `make check-outline` |
-| Outline aspect | at most 1.3 | 1.099 | c579101, run 20, `make check-outline` |
-| SLVT share | at most 35% of cells | 4.1% | c579101, run 20, `make check-slvt` |
-| Router violations | 0 | 0 (flow and timing ECO) | c579101, run 20, `signoff` routing |
-| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | c579101, run 20, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 49.8 ps at SS, 30.6 ps at FF, extracted, SRAM clock pins included | c579101, run 20, `make check-skew` |
-| Clock slew, register pins, TT | 60 ps | 56.9 ps | c579101, run 20, `signoff` clocks |
-| Clock trunks on M6 and M7 | no exception | **not met**: 5 exceptions on 2 of 1,521 trunk nets (run 17: 444 on 60) | c579101, run 20, `make trunk-report` |
-| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | c579101, run 20, `signoff` ir |
-| Power, workload | | 64.2 mW, clock 7.6 mW | c579101, run 20, `signoff` power |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | c579101, run 20, `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | c579101, run 20, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | c579101, run 20 (runs 17 and 18, release 1.1: SIGNOFF PASS; release 1.0: SIGNOFF FAIL) |
+| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | eddf0f6, run 21, `signoff` bench `test=workload` |
+| Latency, conflict-free entry | at most 14 cycles | 11 | eddf0f6, run 21, `signoff` bench |
+| Setup, every mode, SS | WNS 0 | +1.7 ps (func); shift +899.7 ps | eddf0f6, run 21, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | +6.5 ps at FF, +21.0 ps at SS | eddf0f6, run 21, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 136.9 at TT, 131.8 at FF | eddf0f6, run 21, `signoff` electrical (run 10: 9 pins over at SS) |
+| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,515 routed (no fill or taps) | eddf0f6, run 21 |
+| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | eddf0f6, run 21, `signoff` goals |
+| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | eddf0f6, run 21, `make check-outline` |
+| Outline aspect | at most 1.3 | 1.099 | eddf0f6, run 21, `make check-outline` |
+| SLVT share | at most 35% of cells | 4.1% | eddf0f6, run 21, `make check-slvt` |
+| Router violations | 0 | 0 (flow and timing ECO) | eddf0f6, run 21, `signoff` routing |
+| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | eddf0f6, run 21, `signoff` drc, lvs |
+| clk_core skew | 80 ps | 50.1 ps at SS, 30.4 ps at FF, extracted, SRAM clock pins included | eddf0f6, run 21, `make check-skew` |
+| Clock slew, register pins, TT | 60 ps | 56.9 ps | eddf0f6, run 21, `signoff` clocks |
+| Clock trunks on M6 and M7 | no exception | met: 0 exceptions on 1,521 trunk nets (run 20: 5, run 17: 444) | eddf0f6, run 21, `make trunk-report` |
+| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | eddf0f6, run 21, `signoff` ir |
+| Power, workload | | 64.2 mW, clock 7.6 mW | eddf0f6, run 21, `signoff` power |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | eddf0f6, run 21, `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | eddf0f6, run 21, `signoff` coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | eddf0f6, run 21 (runs 17, 18 and 20: SIGNOFF PASS; release 1.0: SIGNOFF FAIL) |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -100,12 +96,12 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
-| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 20 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv` and copies the LEF and Liberty files just built to `views/` before sign-off (`make views-commit`), so that both can be committed; without it sign-off holds the committed views to the built ones. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
+| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 21 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv` and copies the LEF and Liberty files just built to `views/` before sign-off (`make views-commit`), so that both can be committed; without it sign-off holds the committed views to the built ones. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
 | `make eco` | Timing ECO on the routed database with the sign-off command's parasitics of it, written as flow variant `eco`; it swaps and then resizes the drivers of slew misses, and mends setup and hold (Kiewa-MQD timing ECO) |
 | `make own-checks` | Skew, outline, SLVT share, trunk report, scan-shift and four-state simulations, with their bad cases |
 | `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
 | `make place-report` | Placed timing by unit, congestion and pictures |
-| `make routed-image` | Picture of the signed-off routed database (the one above) into `build/flow/reports` |
+| `make routed-image` | Picture of the signed-off routed database (the one above) into `build/flow/reports`. Give it the run's `FLOW_THREADS`: the thread count is part of every stage's key, and another count starts the flow again from synthesis |
 | `make model` | Murphi models, outside CI |
 
 ## Documents
@@ -178,27 +174,17 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   then finds none within its worker (Kiewa-MQD timing ECO, section 6).
   Why the DEF-built session has that point is not known, and the flow is
   not changed yet.
-- Setup at SS is met by 1.1 ps and hold at FF by 6.5 ps (run 20). Flat timing of
+- Setup at SS is met by 1.7 ps and hold at FF by 6.5 ps (run 21). Flat timing of
   the gateway top, with the block's netlist and SPEF, has not been run, so
   how much of the hold margin is left there is not known.
-- The clock trunks leave M6 and M7 in 5 places on 2 of 1,521 trunk nets
-  on run 20, the signed-off block (444 on 60 in runs 10 to 18, 1,806 on
-  6,652 in run 08). The route stage's trunk pass closes M5 outside windows
-  of 0.3 um round the trunk pins and then reroutes the trunks with wiring
-  below M6 beyond their own pins, each reroute pass in a session of its
-  own. In run 20 the router ripped up two trunks that the last reroute
-  pass did not name and routed them again on M2 and M4 outside the
-  regions that the pass had closed: an M4 wire of 7.7 um on the `hclk`
-  root and an M2 wire of 2.5 um between two pins of
-  `clknet_leaf_240_clk_core` (record: run 20). The cause of the 444, steps
-  of M6 trunks round the power grid's via stacks, is gone (Kiewa-MQD
-  layout checks, section 5.4). Since run 20 each reroute pass closes M2 to
-  M5 over the whole die but round the named trunks' pins and the other
-  trunks' wiring, and up to four passes run. Trial 20b ran those trunk
-  steps from run 20's global route and reached 0 exceptions after one
-  reroute pass on the trunk pass's database; the route stage with it has
-  not been run to its end, nor the ECO or sign-off, so HEAD's route stage
-  is not the signed-off one (run 20's is that of c579101).
+- The clock trunks meet the rule on run 21 (0 exceptions on 1,521 trunk
+  nets), against 5 on 2 nets in run 20, 444 on 60 in runs 10 to 18 and
+  1,806 on 6,652 in run 08. The route stage's trunk pass closes M5 outside
+  windows of 0.3 um round the trunk pins, and each reroute pass, in a
+  session of its own, closes M2 to M5 over the whole die but round the
+  named trunks' pins and the other trunks' wiring (Kiewa-MQD layout checks,
+  section 5.4). Run 21 needed one reroute pass; the bound is four, and a
+  route that leaves a stray trunk after four still fails the trunk report.
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
   holds among the trunks alone, and the join takes the rule off.
@@ -211,7 +197,8 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
 - The flow stages were not run from an empty build folder at the release
   commit of 1.1; they were reused by their content keys from run 13's clean
   checkout of ea0478b and the ECO from run 16 (record: run 18, section 4).
-  Run 20 ran every stage from an empty build folder at c579101.
+  Run 20 ran every stage from an empty build folder at c579101, and run 21
+  reused its stages up to the global route by their keys (record: run 21).
 - Twelve flops of the AHB slave take `hresetn` as an asynchronous reset
   since the DR-19 fix and are on no scan chain, since the kit has no scan
   flop with an asynchronous reset; with the four reset synchronizer stages,
