@@ -367,10 +367,19 @@ three. The second pass ended the tie nets' M2 stubs on the fourth point
 (x = 166.473 um). In the router's second iteration a worker boundary falls
 at x = 166.440 um, between that stub end and the three points that the
 ECO knows, so the worker holding the stub finds no access point of the
-pin and stops. Why the DEF-built session finds the fourth point is not
-known. Four scan inputs of ``u_apply`` have stub ends on a boundary of the
-third iteration's grid, which the ECO's router has not reached so far.
-The stage's FLW-0998 step passes the error, at a cost of about 14 minutes.
+pin and stops. The fourth point comes from the DEF writer, which lists
+the components by name. The router takes the first instance of each pin
+access class as its representative, and in the DEF-built session that is
+``spare_0_0``, where the point is accepted, while in a database-built
+session it is ``u_ahb_cdc.aborted$_SDFFE_PP0P_``, where it is rejected.
+Since run 21 the trunk pass and its reroute passes write the DEF with the
+components in the block's order. In a session set up as the second pass's,
+that DEF gave the database-built session's access points, with the one
+extra point gone (record: run 21, section 5). No ECO has run on a route
+made with it, so the FLW-0998 step, which passes the error at a cost of
+about 14 minutes, stays. Four scan inputs of ``u_apply`` have stub ends on
+a boundary of the third iteration's grid, which the ECO's router has not
+reached so far.
 
 Should the full run also end with violations, every signal net named in
 its marker report loses its wire, an incremental global route gives those

@@ -312,6 +312,11 @@ and their number is checked against the wire. A box odd in both sides,
 which the router cannot read as a centre line (DRT-0102), grows by one
 database unit. The wiring is copied in a session read from a DEF because
 the same change in a session read from the ``.odb`` crashed the router.
+The trunk pass and its reroute passes write that DEF with the components
+in the block's order, not the writer's order by name, so that the router's
+pin access classes get the same representative instances, and the same
+access points, as in the later sessions read from a database (Kiewa-MQD
+timing ECO, section 6).
 Every other net is then routed with the options of the stock stage,
 ``FLOW_ROUTE_ITERATIONS`` and antenna repair included. Before the DEF is
 written, the trunk nets become ordinary nets without wiring.

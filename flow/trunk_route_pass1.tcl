@@ -127,5 +127,5 @@ foreach net $trunks {
 }
 close $stream
 
-write_def $::env(RESULTS_DIR)/5_2_route_trunk.def
+write_def_in_block_order $block $::env(RESULTS_DIR)/5_2_route_trunk.def
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_trunk.odb

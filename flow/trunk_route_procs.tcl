@@ -299,3 +299,39 @@ proc reroute_obstructions {block trunks strays window_reach} {
   }
   return $obstructions
 }
+
+# ============================================================================
+# DEF in the block's instance order
+# ============================================================================
+
+# The DEF writer lists components by name. The router takes the first
+# instance of each pin access class as its representative, so a session read
+# from that DEF found an M2 access point on spare_29_0/D and spare_35_0/D
+# that sessions read from the database lack, and the ECO's router later
+# stopped with DRT-1231 on the stubs ending there. The components are
+# written back in the block's order to avoid this.
+proc write_def_in_block_order {block file} {
+  write_def $file
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set first [lsearch -regexp $lines {^COMPONENTS \d+ ;}]
+  set last [lsearch -exact $lines "END COMPONENTS"]
+  set entries [dict create]
+  foreach line [lrange $lines $first+1 $last-1] {
+    dict set entries [lindex [split [string trim $line]] 1] $line
+  }
+  set components {}
+  foreach inst [$block getInsts] {
+    lappend components [dict get $entries [$inst getName]]
+  }
+  if {$first < 0 || $last < 0 || [llength $components] != [dict size $entries] \
+        || [dict size $entries] != $last - $first - 1} {
+    error "$file: [expr {$last - $first - 1}] component lines, [dict size $entries] names, [llength $components] instances"
+  }
+
+  set stream [open $file w]
+  puts -nonewline $stream [join [lreplace $lines $first+1 $last-1 {*}$components] "\n"]
+  close $stream
+}

@@ -110,6 +110,6 @@ foreach net $trunks {
 }
 puts "Reroute pass: $markers router violations left on the trunks, $left trunk nets with stray wiring"
 
-write_def $::env(RESULTS_DIR)/5_2_route_trunk.def
+write_def_in_block_order $block $::env(RESULTS_DIR)/5_2_route_trunk.def
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_trunk.odb
 write_strays $left

@@ -169,11 +169,15 @@ slew at SS over 160 ps on 9 pins and the same trunk exceptions.
   FLW-0979); and the router's DRT-1231 on `spare_29_0/D` and
   `spare_35_0/D`, untouched spare flops, on every ECO from run 13 on,
   passed by routing their tie nets again. The route stage's second pass,
-  whose session is built from a DEF, ends both tie nets on an access point
-  that sessions built from the database do not have, and the ECO's router
-  then finds none within its worker (Kiewa-MQD timing ECO, section 6).
-  Why the DEF-built session has that point is not known, and the flow is
-  not changed yet.
+  whose session is built from a DEF, ended both tie nets on an access point
+  that sessions built from the database do not have, because the DEF
+  listed the components by name and so gave a pin access class another
+  representative instance; the ECO's router then found none within its
+  worker (Kiewa-MQD timing ECO, section 6). Since run 21 the DEF keeps the
+  block's order. The pin access of the second pass's setup then matches
+  the database's (trial 21a), but no route, ECO or sign-off has run with
+  that change, so HEAD's route stage is not the signed-off one (run 21's
+  is that of eddf0f6).
 - Setup at SS is met by 1.7 ps and hold at FF by 6.5 ps (run 21). Flat timing of
   the gateway top, with the block's netlist and SPEF, has not been run, so
   how much of the hold margin is left there is not known.
