@@ -445,7 +445,7 @@ sign-off run that followed found the committed files equal to those in
 ``build/views`` (``rebuilt``, 7 of 7 items). The chain's ``make
 views-sdc-check`` wrote both SDCs once more and passed in both modes at SS
 and FF. ``make views-check`` was not run on its own. The results of the
-checks are given below, with run 20's for the bad cases.
+checks are given below.
 
 ========================  ===================================================================
 Check                     Run 21
@@ -467,9 +467,9 @@ SDC ``func``              Setup 1.707 ps at SS against sign-off's 1.707 ps, hold
                           0.822 ps apart)
 SDC ``shift``             Setup 900.012 ps at SS against 899.651 ps, hold 6.444 ps at FF
                           against 6.534 ps, at most 0.386 ps apart
-Bad cases                 Not run on run 21's views. On run 20's, ``make views-check-bad``
-                          made each of the three checks fail on its spoiled views with the
-                          items of section 10 (SDC: setup -13.074 ps at SS against 1.100 ps)
+Bad cases                 ``make views-check-bad``, run after sign-off: each of the three
+                          checks failed on its spoiled views with the items of section 10
+                          (SDC: setup -12.995 ps at SS against 1.707 ps)
 Trunk report              Passed, 1,521 trunk nets on M6 and M7 outside pin access, 0
                           exceptions (run 20: 5, run 17: 444)
 ========================  ===================================================================

@@ -194,7 +194,39 @@ Every other master access point and every pin's preferred point was equal
 in the two sessions. Whether the ECO then routes without DRT-1231 was not
 run.
 
-6 Not run or not checked
+6 Release run
+=============
+
+Once ``make signoff`` had ended, ``signoff run signoff/kiewa_mqd.toml -D
+variant=eco --release -j 4 --out build/signoff/release`` ran in the same
+checkout, on the same database, with the views and ``runs/signoff.csv``
+of run 21 and the trunk row removed from ``signoff/pending``. Every file
+that it read is equal to that of commit 184dcc1, the release commit of
+version 1.2, which adds only this record, the README and the documents.
+It took 1,881 s and passed every check, the record check included::
+
+  PASS  rebuilt      7 of 7 items passed, 6 s
+  PASS  drc          3 of 3 items passed, 1850 s
+  PASS  mutants      2 of 2 items passed, 1881 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kiewa_mqd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The recorded figures that the release run compared are given in the
+following table.
+
+=================================  ====================
+Figure                             Release run
+=================================  ====================
+Setup, SS, func                    +1.707 ps
+Hold, FF                           +6.534 ps
+Power, workload, TT                64.219 mW
+Cells at synthesis                 61,024
+Die area                           47,887 um2
+Decode rate, workload              1,611.3 M entries/s
+Latency, conflict-free             11 cycles
+=================================  ====================
+
+7 Not run or not checked
 ========================
 
 - The stages up to the global route are run 20's, reused by their keys;
@@ -208,7 +240,11 @@ run.
   before any stage database was written; the synthesis key was written
   back and the picture was made with ``FLOW_THREADS=10``, every stage
   reused.
-- ``make views-check-bad`` was not run on run 21's views.
+- ``make views-check-bad`` was run on run 21's views after the release
+  run, in a checkout of 184dcc1 on run 21's build folder. Each of the
+  three checks failed on its spoiled views with the items that must fail
+  (SDC: setup -12.995 ps at SS against sign-off's 1.707 ps), and the
+  target ended with status 0.
 
 .. image:: r21_routed.png
    :width: 500

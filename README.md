@@ -89,7 +89,7 @@ on the placed database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 15 minutes on a clean clone with an empty HOME (881 s at commit 9677f70, 900 s at c579101 beside the first stages of run 20).
+It took 16 minutes on a clean clone with an empty HOME (944 s at commit 6fc2d40, beside the release run of version 1.2).
 
 Other targets:
 
@@ -121,20 +121,17 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 - Kiewa-MQD sequence and issue models
 - Kiewa-MQD run log
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is commit b5f9537 (tag v1.1). At that commit `make signoff`
-(run 18, every flow stage and the timing ECO reused by their content keys
-from runs 13 and 16) gave SIGNOFF PASS with 29 checks passed, and `signoff
-run signoff/kiewa_mqd.toml --release` gave **SIGNOFF PASS** with 30 checks
-passed, its record check finding the figures equal to `runs/signoff.csv`
-(record: run 18, release 1.1). The views were built from run 16's timing
-ECO database by run 18's `make views` and are listed in the following
-table. The LEF and the six Liberty files are committed in `views/`, and
-sign-off's rebuilt check holds them equal to the built ones. Since run 20,
-`views/` holds the LEF and Liberty files of run 20's database (the LEF is
-unchanged); release 1.1's are those at tag v1.1. No release run has been
-made on run 20.
+Version 1.2 is commit 184dcc1 (tag v1.2). At the content of that commit
+`make signoff` (run 21) gave SIGNOFF PASS with 29 checks passed and every
+own check passed, the trunk report included, and `signoff run
+signoff/kiewa_mqd.toml -D variant=eco --release` gave **SIGNOFF PASS** with
+30 checks passed, its record check finding the figures equal to
+`runs/signoff.csv` (record: run 21, section 6). The views were built from
+run 21's timing ECO database by its `make views` and are listed in the
+following table. The LEF and the six Liberty files are committed in
+`views/`, and sign-off's rebuilt check holds them equal to the built ones.
 
 | View | File | Size |
 |---|---|---|
@@ -143,18 +140,19 @@ made on run 20.
 | Liberty, SS, TT, FF | `kiewa_mqd_{ss,tt,ff}.lib` and `_early.lib` | 1.9 MB each |
 | Netlist, logical and physical | `kiewa_mqd.v`, `kiewa_mqd_phys.v` | 10.1 and 23.4 MB |
 | Parasitics, one extraction | `kiewa_mqd_all_corners.spef` | 141.2 MB |
-| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.50 MB each |
-| Trunk report | `kiewa_mqd_trunk.rpt` | not handed off: it fails with 444 exceptions |
+| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.52 MB each |
+| Trunk report | `kiewa_mqd_trunk.rpt` | 252 kB, 0 exceptions |
 
 The SDCs read with the netlist and the SPEF in OpenSTA gave the sign-off
-slack within 0.7 ps at SS and FF in both modes (`make views-sdc-check`).
-The open item at release is the trunk rule of the specification, which the
-sign-off command does not judge: 444 trunk exceptions on 60 of 1,521 trunk
-nets, M5 jogs and pin access just beyond 2 um left by the route stage's
-trunk pass.
+slack within 0.4 ps at SS and FF in both modes (`make views-sdc-check`).
+The release has no open item of the specification. Its known weaknesses
+are those listed below; the change to the trunk pass's DEF that follows
+the release (DRT-1231) is not part of it.
 
-Release 1.0 (commit 459a76d, run 10) gave SIGNOFF FAIL as a release, with
-slew at SS over 160 ps on 9 pins and the same trunk exceptions.
+Release 1.1 (commit b5f9537, run 18) gave SIGNOFF PASS as a release with
+444 trunk exceptions open. Release 1.0 (commit 459a76d, run 10) gave
+SIGNOFF FAIL as a release, with slew at SS over 160 ps on 9 pins and the
+same trunk exceptions.
 
 ## Open items and known weaknesses
 
