@@ -375,9 +375,10 @@ session it is ``u_ahb_cdc.aborted$_SDFFE_PP0P_``, where it is rejected.
 Since run 21 the trunk pass and its reroute passes write the DEF with the
 components in the block's order. In a session set up as the second pass's,
 that DEF gave the database-built session's access points, with the one
-extra point gone (record: run 21, section 5). No ECO has run on a route
-made with it, so the FLW-0998 step, which passes the error at a cost of
-about 14 minutes, stays. Four scan inputs of ``u_apply`` have stub ends on
+extra point gone (record: run 21, section 5). On run 22, the first route
+made with it, the ECO's router ran once to 0 violations without DRT-1231,
+in 1,075 s against about 1,730 s on run 21. The FLW-0998 step stays for
+any other pin that meets the error. Four scan inputs of ``u_apply`` have stub ends on
 a boundary of the third iteration's grid, which the ECO's router has not
 reached so far.
 

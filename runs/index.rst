@@ -37,6 +37,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 20b    7c5c583   Trunk pass trial, die closed  .       .       .        0         0       .
 21     eddf0f6   Route onward, SIGNOFF PASS    +1.7    0.0     +6.5     0         0       11,748
 21a    eddf0f6+  Trunk steps, DEF in order     .       .       .        0         0       .
+22     6fc2d40   Route, ECO, DEF in order      +2.2    0.0     +6.1     0         0       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -148,3 +149,8 @@ Run 21a ran the route stage's trunk steps with the trunk pass's DEF written
 in the block's component order, from run 21's global route (marked
 eddf0f6+), and was stopped early in the second pass; its DRC column holds
 the router's violations left on the trunks (record: run 21, section 5).
+Run 22 is ``make eco`` at commit 6fc2d40, which writes the trunk pass's DEF
+in the block's order, on a copy of run 21's build folder. Its figures are
+the ECO's own after its extraction, not sign-off's. The ECO routed in one
+run with no DRT-1231, and no views or sign-off were run on it (record: run
+22, route and timing ECO, DEF in block order).

@@ -172,10 +172,9 @@ same trunk exceptions.
   listed the components by name and so gave a pin access class another
   representative instance; the ECO's router then found none within its
   worker (Kiewa-MQD timing ECO, section 6). Since run 21 the DEF keeps the
-  block's order. The pin access of the second pass's setup then matches
-  the database's (trial 21a), but no route, ECO or sign-off has run with
-  that change, so HEAD's route stage is not the signed-off one (run 21's
-  is that of eddf0f6).
+  block's order, and on run 22 the ECO routed in one run without DRT-1231.
+  No views or sign-off were run on run 22, so HEAD's route stage is not
+  the signed-off one (run 21's is that of eddf0f6).
 - Setup at SS is met by 1.7 ps and hold at FF by 6.5 ps (run 21). Flat timing of
   the gateway top, with the block's netlist and SPEF, has not been run, so
   how much of the hold margin is left there is not known.
