@@ -31,6 +31,7 @@ include model/model.mk
 unit:
 	tests/unit/run_quote_store.sh
 	tests/unit/run_frontend.sh
+	tests/unit/run_out_buffer.sh
 	python3 tests/test_ref_model.py
 	python3 tests/scan/test_scan_source.py
 

@@ -272,10 +272,11 @@ Run                                Content
 ``test=malformed``                 Malformed messages and entry status
 ``test=ahb``                       Register map and AHB writes in mid-traffic, with
                                    the other slave's wait states
-``test=core_reset``                Core reset alone
+``test=core_reset``                Core reset alone, accesses during a long core
+                                   reset, ``hresetn`` held over a core reset
 ``test=hclk_reset``                ``hclk`` reset alone, and accesses in the first
                                    cycle after it
-``test=backpressure``              Output backpressure
+``test=backpressure``              Output backpressure, drain of a full output buffer
 ``test=review``                    Findings of the Kiewa-MQD design review record
 ``test=mixed``                     Random traffic under backpressure on both streams
 ``test=boundaries``                Entry boundaries at every byte offset
@@ -298,6 +299,57 @@ meets each of the second to seventh edges after the release. Later reads
 check that each write was performed. The sign-off command allows at most 12
 runs, and the list already held 12, so these accesses were added to the
 ``hclk_reset`` run instead of a run of their own.
+
+The ``backpressure`` run ends with the drain of a full output buffer. The
+class 0 row is set to tick 1, band 0xFFFF and maximum size 0xFFFFFF, and
+session 1 is logged on at 1. Every message is a header with a count of 2 and
+one word with two 8-byte opening entries of series 0 and 1, which never
+meet an issue rule. With ``out_tready`` low, 75 messages are offered back to
+back. The input is held after about 137 words, and ``out_tready`` rises 50
+cycles later. The messages that follow carry an idle cycle before each
+word with a probability of 1, 0.5, 0.2 and 0.05 in four rounds. The entries
+of the last 60 messages of each round must leave within 14 cycles of their
+last word. The number of draining messages before them (120, 200, 450 and
+1,500) lets the buffer drain at the rate the input leaves free.
+
+The ``core_reset`` run ends with two sets of core accesses. In the first,
+``rst_core_n`` is held low for 16,114 cycles (20 us) while 24 core accesses
+are spread over that time behind transfers of the other slave with 180
+wait states. Each must end with ERROR while ``rst_core_n`` is still low, and
+the rows written are read back after the sweep. In the second, ``hresetn``
+falls just after an ``hclk`` edge, and 3 to 6 cycles later ``rst_core_n``
+is pulsed low for 0.3 to 3 ns. The bench waits for the end of the sweep
+(``in_tready`` high) and 20 to 220 more ``clk_core`` cycles, then releases
+``hresetn`` just after an ``hclk`` edge. At the next edge it presents a
+LIMIT_HI write of class 9 (0x104C, 0x80000001) or a COUNT[0] read, which
+must take wait states and end with OKAY. The written row is read back.
+Twelve trials draw the delays at random and alternate the write and the
+read. These cases were also added to existing runs because of the limit
+of 12 runs.
+
+The output buffer also has a unit bench, ``tests/unit/mqd_out_buffer_tb.sv``,
+which ``make unit`` builds for ``LANES`` = 2 and 3. It drives result words
+at the buffer's O1 inputs and keeps the words inside within the 128 credits
+of the sequencer. Each round fills the buffer with ``out_tready`` low until
+the credits run out and for 50 more cycles, then raises ``out_tready``. The
+bench checks the order and content of every word. After the rise it counts
+the cycles with ``out_tvalid`` low while a word taken two or more edges
+earlier is still inside, and at most one is allowed. Words that arrive in
+the last 300 cycles of a round must leave within four cycles of O1 (C14).
+The rounds use headers with two entries a word and gaps as in the
+``backpressure`` run. With three lanes, further rounds use headers with two
+cycles of three entries, so that some cycles form two words. Two idle
+cycles follow each of those messages, since they form four words in three
+cycles.
+
+The bench does not count a low cycle while the only words inside were taken
+at the last edge. Counted so, the fixed buffer shows 2, 70 and 224 low
+cycles at gap rates 0.5, 0.2 and 0.05 (``LANES`` = 2, seed 1). These are
+words that go through the FIFO while it is nearly empty, since placement is
+decided before ``out_tready`` is known, and they take two cycles more than
+through the bypass (13 against 11, Kiewa-MQD mass-quote delta decoder,
+section 10.2). The ``backpressure`` run checks latency only and does not
+count low cycles.
 
 3.4 Results
 -----------
@@ -333,6 +385,28 @@ After the fix all 12 runs pass (sign-off bench check, 16 of 16 items). The
 coverage check gives 99.44% of lines and 98.20% of branches, with the same
 uncovered points as the bench before this change on the same RTL, and the
 mutants check catches 27 of 30 mutants and 20 of 20 in control logic.
+
+The drain and first-access cases were run on the RTL before the fixes of
+the output buffer and the crossing. The ``backpressure`` run failed in its
+first round, and the ``core_reset`` run at its first trial after the core
+reset pulse::
+
+    BENCH FAIL backpressure: entries of items 3120 to 3299 left up to 249 cycles after their last word, bound 14 (core cycle 8748, hclk cycle 2716, command 160 op 0x1e, time 10865326)
+    BENCH FAIL core_reset: AHB write 0x104c size 2: ERROR, expected OKAY (core cycle 44951, hclk cycle 13957, command 1046 op 0x0c, time 55829370)
+
+The unit bench failed every round at both lane counts, for example::
+
+    ERROR: pairs, gap after every word: 599 cycles with out_tvalid low while words were buffered, at most 1 allowed (cycle 1511, LANES 2)
+
+The accesses during the long core reset passed on that RTL, as they must. A
+copy of the case with the reset cut to 2,000 cycles failed as expected::
+
+    BENCH FAIL core_reset: AHB write 0x104c ended after rst_core_n rose, expected its ERROR while the reset is low (core cycle 30236, hclk cycle 9388, command 1009 op 0x15, time 37553370)
+
+With the fixes all 12 runs pass, with entries back at 11 cycles after the
+drain at gap rates 1, 0.5 and 0.2 and at 13 cycles at 0.05. The runs take
+2.6 s of processor time in all (1.7 s before), of which ``core_reset`` takes
+1.0 s and ``backpressure`` 0.4 s.
 
 4 Bad inputs
 ============

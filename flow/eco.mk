@@ -45,7 +45,7 @@ ECO_RC_OUT         := $(BUILD)/signoff/eco_rc
 
 ECO_SDC            := $(FLOW_ROOT)/constraints/kiewa_mqd_func.sdc
 ECO_BEFORE_KEY     := $(FLOW_KEYS)/$(if $(filter base,$(ECO_BASE_VARIANT)),finish,$(ECO_BASE_VARIANT)).key
-ECO_INPUTS         := $(call flow_files,flow/eco.mk flow/eco.tcl flow/supply_check.tcl constraints/*)
+ECO_INPUTS         := $(call flow_files,flow/eco.mk flow/eco.tcl flow/supply_check.tcl $(FLOW_CONSTRAINTS))
 ECO_SPEF           := $(strip $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
 ifeq ($(ECO_SPEF),)
 ifeq ($(ECO_RC),signoff)

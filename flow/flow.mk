@@ -28,7 +28,12 @@ FLOW_ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(FLOW_SETTINGS)
 
 flow_files = $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(addprefix $(FLOW_ROOT)/,$(1)))))
 
-FLOW_SYNTH_INPUTS     := $(call flow_files,flow/config.mk flow/synth.mk rtl/*.sv constraints/*)
+# Constraint files that the flow reads. The shift mode's file is read only by
+# sign-off, the views and the checks, so a change to it redoes no stage.
+FLOW_CONSTRAINTS      := constraints/kiewa_mqd_func.sdc constraints/kiewa_mqd_ports.tcl \
+                         constraints/kiewa_mqd_grade.tcl constraints/kiewa_mqd_crossings.tcl
+
+FLOW_SYNTH_INPUTS     := $(call flow_files,flow/config.mk flow/synth.mk rtl/*.sv $(FLOW_CONSTRAINTS))
 FLOW_FLOORPLAN_INPUTS := $(call flow_files,flow/config.mk flow/floorplan.mk flow/floorplan_*.tcl \
                            flow/scan_swap.tcl flow/pins.tcl flow/macro_*.tcl flow/tapcell.tcl \
                            flow/pdn*.tcl flow/supply_check.tcl)

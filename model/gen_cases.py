@@ -58,6 +58,10 @@ OP_END = 0x1A
 OP_OTHER_SLAVE = 0x1B
 OP_RATE = 0x1C
 OP_AHB_OTHER = 0x1D
+OP_LATENCY_BOUND = 0x1E
+OP_WAIT_HELD = 0x1F
+OP_HRESETN_EDGE = 0x20
+OP_CORE_PULSE = 0x21
 
 # Ready patterns
 READY_HIGH = 0
@@ -80,6 +84,12 @@ CONTINUE = 0xFFFFFFFF
 
 # Shortest core reset the bench applies, in clk_core edges
 SHORT_RESET = 3
+
+# Latency bound of an entry, in cycles after its last word
+LATENCY_BOUND = 14
+
+# Flag of an AHB command whose ERROR must come while rst_core_n is low
+IN_RESET = 1 << 5
 
 
 def read_expect(expect):
@@ -280,6 +290,14 @@ class Run:
         assert self.read_groups < 256
         return self.read_groups
 
+    def ahb_in_reset(self, address, write, data=0):
+        """An access during a core reset, which must end with ERROR before the release."""
+        if write:
+            self.cmd(OP_AHB_WRITE, self._address(address, 2, False), data, EXPECT_ERROR | IN_RESET)
+        else:
+            self.cmd(OP_AHB_READ, self._address(address, 2, False), 0, 0,
+                     COMPARE_EXACT << 2 | EXPECT_ERROR | IN_RESET)
+
     def ahb_sync(self):
         self.cmd(OP_AHB_SYNC)
 
@@ -355,6 +373,20 @@ class Run:
                  CONTINUE if jump is None else jump)
         self.drained = True
 
+    def core_pulse(self, width_ps):
+        """Core reset pulse of width_ps; the bench waits for the end of the sweep."""
+        self.model.reset_core()
+        self.cmd(OP_CORE_PULSE, width_ps)
+        self.model.sweeping = False
+        self.drained = True
+
+    def hresetn_edge(self, level):
+        """hresetn set just after an hclk edge. At a release the AHB commands
+        queued before it start at the first edge after it."""
+        if not level:
+            self.model.reset_hclk()
+        self.cmd(OP_HRESETN_EDGE, int(level))
+
     def hclk_reset(self, hold, first_cycle=False):
         """With first_cycle, the AHB commands that follow are queued in reset
         and the first one is driven as hresetn rises."""
@@ -364,6 +396,9 @@ class Run:
         self.cmd(OP_HCLK_RESET, hold, int(first_cycle))
 
     # Output
+    def latency_bound(self, first_item, last_item, bound=LATENCY_BOUND):
+        self.cmd(OP_LATENCY_BOUND, first_item, last_item, bound)
+
     def finish(self, quiet=64):
         self.drain()
         self.cmd(OP_DONE, quiet)
@@ -1313,9 +1348,68 @@ def run_core_reset():
     run.message(1, 1, [opening(5, 10, 20), delta(5, 1, 1)])
     run.drain()
     run.check_counters()
+
+    accesses_in_long_reset(run)
+    first_access_over_core_reset(run)
+    run.check_counters()
     run.finish()
     run.end()
     return run
+
+
+def accesses_in_long_reset(run):
+    """Core accesses spread over a 20 us core reset, each ending with ERROR before the release."""
+    klass = 9
+    session = 7
+    hold = 16114
+    run.ahb_sync()
+    run.ahb_other(25)
+    for number in range(24):
+        kind = number % 4
+        if kind == 0:
+            run.ahb_in_reset(REG_LIMIT + 8 * klass + 4, True, 0x80000000 | number)
+        elif kind == 1:
+            run.ahb_in_reset(REG_COUNT + 4 * (number % 12), False)
+        elif kind == 2:
+            run.ahb_in_reset(REG_SEQ + 8 * session + 4, True, number)
+        else:
+            run.ahb_in_reset(REG_LIMIT + 8 * klass, False)
+        run.ahb_other(180)
+    run.core_reset(hold)
+    run.wait_ready()
+
+    # Nothing written during the reset lands after the sweep
+    run.read_limits(klass)
+    run.read_seq(session)
+    run.ahb_read(REG_COUNT)
+
+
+def first_access_over_core_reset(run):
+    """hresetn held low over a core reset pulse and its sweep, then a core
+    access at the first hclk edge after the release."""
+    rng = run.rng
+    klass = 9
+    for trial in range(12):
+        setup_core(run, (1,), range(8))
+        run.message(1, run.model.table[1], [opening((2 * trial + lane) % 64, 30, 60) for lane in range(2)])
+        run.drain()
+        run.ahb_sync()
+
+        run.hresetn_edge(False)
+        run.cmd(OP_WAIT_HCLK, rng.randint(3, 6))
+        run.cmd(OP_WAIT_PS, rng.randint(0, 3999))
+        run.core_pulse(rng.randint(300, 3000))
+        run.wait_cycles(rng.randint(20, 220))
+        write = trial % 2 == 0
+        if write:
+            run.ahb_write(REG_LIMIT + 8 * klass + 4, 0x80000001)
+        else:
+            run.ahb_read(REG_COUNT)
+        run.hresetn_edge(True)
+        run.ahb_sync()
+        if write:
+            run.read_limits(klass)
+        run.ahb_read(REG_STATUS)
 
 
 # ----------------------------------------------------------------------------
@@ -1524,9 +1618,49 @@ def run_backpressure():
     run.drain()
     run.out_ready(READY_HIGH)
     run.check_counters()
+
+    drain_after_stall(run)
+    run.check_counters()
     run.finish()
     run.end()
     return run
+
+
+def drain_after_stall(run):
+    """A full output buffer must drain at the rate that the input leaves free.
+
+    Two-word messages of series 0 and 1 fill the buffer with out_tready low.
+    After the release an idle cycle follows each word with the given
+    probability, and the entries of the last messages must be back within
+    the latency bound.
+    """
+    rng = run.rng
+    session = 1
+    run.set_limits(0, limits_row(1, 0xFFFF, 0xFFFFFF, True))
+    run.logon(session, 1)
+    run.ahb_sync()
+
+    def messages(count, gap):
+        for _ in range(count):
+            bid = rng.randint(1, 100)
+            entries = [opening(series, bid + series, bid + series + rng.randint(1, 27)) for series in (0, 1)]
+            run.message(session, run.model.table[session], entries,
+                        idle=int(rng.random() < gap), idle_each=int(rng.random() < gap))
+
+    # Messages to drain the buffer at each gap rate, and messages checked
+    for gap, draining in ((1.0, 120), (0.5, 200), (0.2, 450), (0.05, 1500)):
+        run.out_ready(READY_LOW)
+        messages(75, 0.0)
+        messages(draining, gap)
+        first_item = len(run.items)
+        messages(60, gap)
+        last_item = len(run.items) - 1
+        run.send()
+        run.cmd(OP_WAIT_HELD)
+        run.wait_cycles(50)
+        run.out_ready(READY_HIGH)
+        run.drain()
+        run.latency_bound(first_item, last_item)
 
 
 # ----------------------------------------------------------------------------

@@ -127,6 +127,14 @@ module mqd_ahb_cdc (
   // The hclk end stays in reset until the core end has seen that reset, or
   // is itself in reset, and has dropped its acknowledge. While either end is
   // in reset no request is raised, and a pending access ends with an error.
+  //
+  // The core end clears core_in_reset only once this end has reflected it,
+  // which cannot happen while hclk is in reset or stopped. The flag can then
+  // arrive here after the sweep, together with the core's ready. The
+  // crossing is kept busy in that state and the slave holds the access with
+  // wait states until the flag falls. A start while blocked_hclk is set
+  // therefore ends with an error only while the core is in reset or in its
+  // sweep.
   logic blocked_hclk;
   logic finish;
   logic access_clk;
@@ -142,7 +150,7 @@ module mqd_ahb_cdc (
 
   assign awake        = ~hclk_in_reset;
   assign blocked_hclk = hclk_in_reset | core_reset_hclk;
-  assign idle         = ~request & ~acknowledge_hclk;
+  assign idle         = ~request & ~acknowledge_hclk & ~(core_reset_hclk & core_ready_hclk);
   assign finish       = (start & blocked_hclk) | (request & (blocked_hclk | acknowledge_hclk));
 
   // request also takes hresetn directly. The slave's bus state clears

@@ -140,9 +140,6 @@ module mqd_out_buffer
   logic [1:0]           held;
   logic [ARRIVALS-1:0]  to_register;
   logic [ARRIVALS-1:0]  to_fifo;
-  logic [1:0]           bank_write;
-  logic [1:0][5:0]      bank_address;
-  logic [1:0][255:0]    bank_write_data;
   logic                 read_go;
   logic [255:0]         read_word;
 
@@ -170,45 +167,96 @@ module mqd_out_buffer
     end
   end
 
-  // Bank writes: consecutive FIFO words go to alternate banks
+  // Arrivals by bank: FIFO slot s is placed in bank s[0] at address s[6:1]
+  logic [1:0]        arrival;
+  logic [1:0][5:0]   arrival_address;
+  logic [1:0][255:0] arrival_data;
+
   always_comb begin
     logic [6:0] slot;
-    bank_write      = '0;
-    bank_address    = '0;
-    bank_write_data = '0;
+    arrival         = '0;
+    arrival_address = '0;
+    arrival_data    = '0;
     slot            = write_pointer;
-    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
-      if (to_fifo[arrival]) begin
-        bank_write[slot[0]]      = 1'b1;
-        bank_address[slot[0]]    = slot[6:1];
-        bank_write_data[slot[0]] = word[arrival];
+    for (int word_index = 0; word_index < ARRIVALS; word_index++) begin
+      if (to_fifo[word_index]) begin
+        arrival[slot[0]]         = 1'b1;
+        arrival_address[slot[0]] = slot[6:1];
+        arrival_data[slot[0]]    = word[word_index];
         slot                     = slot + 7'd1;
       end
     end
   end
 
-  // A read waits while its bank is written. Only the last gate depends on
-  // out_tready.
-  logic read_ready;
+  // Pending writes, one per bank
+  logic [1:0]        pending_valid;
+  logic [1:0][5:0]   pending_address;
+  logic [1:0][255:0] pending_data;
+  logic [1:0]        pending_next_valid;
+  logic [1:0]        reading;
 
-  assign read_ready = (fifo_count != 8'd0) & ~bank_write[read_pointer[0]];
+  // The read has priority over writes. It yields only when its bank holds a
+  // pending word and receives another, or when its slot is still pending.
+  logic       read_bank;
+  logic       read_ready;
+
+  assign read_bank  = read_pointer[0];
+  assign read_ready = (fifo_count != 8'd0)
+                    & ~(pending_valid[read_bank] & arrival[read_bank])
+                    & ~(pending_valid[read_bank] & (pending_address[read_bank] == read_pointer[6:1]));
   assign read_go    = read_ready & ((held <= 2'd1) | ((held == 2'd2) & drain));
 
+  // A bank that is not read writes its pending word first, and an arrival
+  // that finds the bank busy takes the pending place. out_tready reaches
+  // only the controls, never the write data.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic       reading;
-    logic [5:0] address;
+    logic         write;
+    logic [5:0]   address;
+    logic [255:0] write_data;
+    logic         pending_clk;
+    logic [5:0]   pending_address_register;
+    logic [255:0] pending_data_register;
 
-    assign reading = read_go & (read_pointer[0] == bank[0]);
-    assign address = bank_write[bank] ? bank_address[bank] : read_pointer[6:1];
+    assign reading[bank]            = read_go & (read_bank == bank[0]);
+    assign write                    = ~reading[bank] & (pending_valid[bank] | arrival[bank]);
+    assign pending_next_valid[bank] = arrival[bank] & (pending_valid[bank] | reading[bank])
+                                    | pending_valid[bank] & reading[bank];
+
+    always_comb begin
+      if (reading[bank]) begin
+        address = read_pointer[6:1];
+      end else if (pending_valid[bank]) begin
+        address = pending_address[bank];
+      end else begin
+        address = arrival_address[bank];
+      end
+    end
+
+    assign write_data = pending_valid[bank] ? pending_data[bank] : arrival_data[bank];
 
     mqd_sram_64x256 u_bank (
       .clk        (clk),
-      .enable     (bank_write[bank] | reading),
-      .write      (bank_write[bank]),
+      .enable     (write | reading[bank]),
+      .write      (write),
       .address    (address),
-      .write_data (bank_write_data[bank]),
+      .write_data (write_data),
       .read_data  (bank_data[bank])
     );
+
+    mqd_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (arrival[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      pending_address_register <= arrival_address[bank];
+      pending_data_register    <= arrival_data[bank];
+    end
+
+    assign pending_address[bank] = pending_address_register;
+    assign pending_data[bank]    = pending_data_register;
   end
 
   assign read_word = bank_data[in_flight_bank];
@@ -233,9 +281,9 @@ module mqd_out_buffer
       arriving[0]    = read_word;
       arriving_count = 3'd1;
     end
-    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
-      if (to_register[arrival]) begin
-        arriving[arriving_count[0]] = word[arrival];
+    for (int word_index = 0; word_index < ARRIVALS; word_index++) begin
+      if (to_register[word_index]) begin
+        arriving[arriving_count[0]] = word[word_index];
         arriving_count              = arriving_count + 3'd1;
       end
     end
@@ -314,8 +362,8 @@ module mqd_out_buffer
 
   always_comb begin
     fifo_writes = '0;
-    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
-      fifo_writes = fifo_writes + 2'(to_fifo[arrival]);
+    for (int word_index = 0; word_index < ARRIVALS; word_index++) begin
+      fifo_writes = fifo_writes + 2'(to_fifo[word_index]);
     end
     for (int written = 0; written <= 2; written++) begin
       count_kept[written]      = fifo_count + 8'(written);
@@ -336,6 +384,7 @@ module mqd_out_buffer
       fifo_count     <= '0;
       write_pointer  <= '0;
       read_pointer   <= '0;
+      pending_valid  <= '0;
       credit_return  <= 1'b0;
     end else begin
       out_valid      <= out_next_valid;
@@ -345,6 +394,7 @@ module mqd_out_buffer
       fifo_count     <= count_next;
       write_pointer  <= write_next;
       read_pointer   <= read_go ? pointer_read : read_pointer;
+      pending_valid  <= pending_next_valid;
       credit_return  <= drain;
     end
   end
@@ -367,6 +417,31 @@ module mqd_out_buffer
   assert property (@(posedge clk) disable iff (reset || !reset_seen) fifo_count <= 8'd128);
   assert property (@(posedge clk) disable iff (reset || !reset_seen) !(bypass_valid && !out_valid));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) 3'(out_valid) + 3'(bypass_valid) + arriving_count - 3'(drain) <= 3'd2);
+
+  // Bank writes of one cycle, counted from the slots
+  logic [1:0][1:0] bank_arrivals;
+
+  always_comb begin
+    logic [6:0] slot;
+    bank_arrivals = '0;
+    slot          = write_pointer;
+    for (int word_index = 0; word_index < ARRIVALS; word_index++) begin
+      if (to_fifo[word_index]) begin
+        bank_arrivals[slot[0]] = bank_arrivals[slot[0]] + 2'd1;
+        slot                   = slot + 7'd1;
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (reset || !reset_seen) bank_arrivals[bank] <= 2'd1);
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      !(pending_valid[bank] && arrival[bank] && reading[bank]));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      !(reading[bank] && pending_valid[bank] && (pending_address[bank] == read_pointer[6:1])));
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (fifo_count != 8'd0) || (pending_valid == 2'b00));
 `endif
 
 endmodule

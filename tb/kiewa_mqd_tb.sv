@@ -48,6 +48,10 @@ module kiewa_mqd_tb;
   localparam logic [7:0] OP_OTHER_SLAVE     = 8'h1B;
   localparam logic [7:0] OP_RATE            = 8'h1C;
   localparam logic [7:0] OP_AHB_OTHER       = 8'h1D;
+  localparam logic [7:0] OP_LATENCY_BOUND   = 8'h1E;
+  localparam logic [7:0] OP_WAIT_HELD       = 8'h1F;
+  localparam logic [7:0] OP_HRESETN_EDGE    = 8'h20;
+  localparam logic [7:0] OP_CORE_PULSE      = 8'h21;
 
   localparam int READY_HIGH          = 0;
   localparam int READY_LOW           = 1;
@@ -194,6 +198,7 @@ module kiewa_mqd_tb;
 
   // Ingress
   int     send_limit = 0;
+  bit     held_seen  = 1'b0;
   int     in_next    = 0;
   int     in_idle    = 0;
   bit     in_drop    = 1'b0;
@@ -273,6 +278,7 @@ module kiewa_mqd_tb;
   int          ahb_q_expect  [MAX_AHB];
   int          ahb_q_compare [MAX_AHB];
   int          ahb_q_group   [MAX_AHB];
+  bit          ahb_q_in_reset [MAX_AHB];
   int          ahb_head = 0;
   int          ahb_tail = 0;
   int          ahb_address_op = -1;
@@ -648,6 +654,7 @@ module kiewa_mqd_tb;
         stall_offered++;
         if (!in_tready) stall_held++;
       end
+      if (!in_tready) held_seen = 1'b1;
       if (!in_tready && word_mem[in_next][146]) begin
         fail($sformatf("input word %0d held in a run that must not stall", in_next));
       end
@@ -684,6 +691,10 @@ module kiewa_mqd_tb;
     ahb_last_rdata = rdata;
     ahb_done++;
     if (ahb_q_poll[op]) return;
+    if (ahb_q_in_reset[op] && rst_core_n) begin
+      fail($sformatf("AHB %s 0x%04h ended after rst_core_n rose, expected its ERROR while the reset is low",
+                     ahb_q_write[op] ? "write" : "read", ahb_q_address[op]));
+    end
     case (ahb_q_expect[op])
       EXPECT_ABORTED:
         fail($sformatf("AHB access to 0x%04h completed, expected the reset to cut it", ahb_q_address[op]));
@@ -893,6 +904,7 @@ module kiewa_mqd_tb;
     ahb_q_expect[op]  = write ? int'(command[34:32]) : command[4] ? EXPECT_OKAY_OR_CUT : int'(command[1:0]);
     ahb_q_compare[op] = write ? COMPARE_EXACT : int'(command[3:2]);
     ahb_q_group[op]   = int'(command[15:8]);
+    ahb_q_in_reset[op] = write ? command[37] : command[5];
     ahb_tail++;
   endtask
 
@@ -908,6 +920,7 @@ module kiewa_mqd_tb;
     ahb_q_write[op]   = 1'b0;
     ahb_q_poll[op]    = 1'b0;
     ahb_q_other[op]   = 1'b1;
+    ahb_q_in_reset[op] = 1'b0;
     ahb_q_data[op]    = 32'(waits);
     ahb_tail++;
   endtask
@@ -978,6 +991,72 @@ module kiewa_mqd_tb;
     join_none
   endtask
 
+  // hresetn changes just after an hclk edge, as the system releases it. A
+  // release drives the first queued access for the next edge.
+  task automatic hresetn_edge(input bit level);
+    if (!level && ahb_done < ahb_tail) begin
+      fail("AHB accesses still pending as hresetn falls");
+    end
+    @(posedge hclk);
+    #0.1;
+    if (level && ahb_head == ahb_tail) begin
+      fail("no AHB access queued for the first cycle after the hclk reset");
+    end
+    hresetn = level;
+    if (!level) hresetn_fall = $realtime;
+  endtask
+
+  // A core reset pulse shorter than a cycle with nothing in flight. The
+  // synchronizer stretches it, so in_tready must fall and stay low for the
+  // sweep.
+  task automatic core_pulse(input int width_ps);
+    longint pulse_cycle;
+    if (in_next < send_limit) begin
+      fail("core reset pulse with input words still to send");
+    end
+    pulse_cycle = cycle;
+    rst_core_n = 1'b0;
+    #(real'(width_ps) / 1000.0);
+    rst_core_n = 1'b1;
+    repeat (RESET_EDGES + 2) @(posedge clk_core);
+    #(core_period * 0.9);
+    if (last_in_tready) begin
+      fail($sformatf("in_tready high %0d cycles after a core reset pulse", RESET_EDGES + 2));
+    end
+    wait (last_in_tready);
+    if (cycle < pulse_cycle + SWEEP_CYCLES) begin
+      fail($sformatf("in_tready rose %0d cycles after a core reset pulse, inside the sweep", cycle - pulse_cycle));
+    end
+  endtask
+
+  // Entries of the item range left within the bound after their last word
+  task automatic check_latency(input int first, input int last, input int bound);
+    int     worst;
+    int     best;
+    int     count;
+    longint latency;
+    worst = 0;
+    best = 1 << 30;
+    count = 0;
+    for (int k = first; k <= last; k++) begin
+      if (item_mem[k][256] && !item_mem[k][257]) begin
+        latency = item_edge[k] - in_edge[int'(item_mem[k][311:288])];
+        if (latency > worst) worst = int'(latency);
+        if (latency < best) best = int'(latency);
+        count++;
+      end
+    end
+    $display("NOTE latency %0d to %0d cycles over %0d entries of items %0d to %0d", best, worst, count,
+             first, last);
+    if (count == 0) begin
+      fail($sformatf("no entry among items %0d to %0d", first, last));
+    end
+    if (worst > bound) begin
+      fail($sformatf("entries of items %0d to %0d left up to %0d cycles after their last word, bound %0d",
+                     first, last, worst, bound));
+    end
+  endtask
+
   task automatic wait_ready();
     int op;
     int polls;
@@ -991,6 +1070,7 @@ module kiewa_mqd_tb;
       ahb_q_poll[op] = 1'b1;
       ahb_q_other[op] = 1'b0;
       ahb_q_expect[op] = EXPECT_EITHER;
+      ahb_q_in_reset[op] = 1'b0;
       ahb_tail++;
       wait (ahb_done > op);
       if (!ahb_last_response && ahb_last_rdata[0]) begin
@@ -1102,6 +1182,14 @@ module kiewa_mqd_tb;
           select_reset = b[0];
         end
         OP_AHB_OTHER:       ahb_push_other(int'(a));
+        OP_LATENCY_BOUND:   check_latency(int'(a), int'(b), int'(c));
+        OP_WAIT_HELD: begin
+          held_seen = 1'b0;
+          wait (held_seen);
+          $display("NOTE input held at word %0d", in_next);
+        end
+        OP_HRESETN_EDGE:    hresetn_edge(a[0]);
+        OP_CORE_PULSE:      core_pulse(int'(a));
         OP_RATE: begin
           rate_first = int'(a);
           rate_last = int'(b);
