@@ -40,9 +40,9 @@ DR-01   high      Word [8, 8], or words [8,1] [16,2] [8,16]:  The slots of one c
                   write bank 0 at one edge, losing an update  cycles and the second forwards
 DR-02   medium    Ascending series with a read-to-write       Write one cycle later (distance five,       Bench run ``test=workload`` (rate figure)
                   distance of four run four cycles in five    window of ten results)
-DR-03   high      After ``out_tready`` is low for two         A write always gets its bank; a read that   Bench run ``test=backpressure``
-                  cycles, reads and writes meet in one        meets it waits one cycle
-                  output bank every cycle
+DR-03   high      After ``out_tready`` is low for two         A read has priority; a word for the bank    Bench run ``test=backpressure``;
+                  cycles, reads and writes meet in one        being read waits in that bank's pending     unit bench of the output buffer
+                  output bank every cycle                     register and is written the next cycle
 DR-04   high      Header-only messages of sessions 1, 2, 3    Reads and AHB accesses pass through the     Bench run ``test=sequence``; message protocol
                   starve the buffered write; a logon write    write buffer; a logon write replaces the    model
                   is overwritten by an older header update    buffered value
@@ -50,7 +50,8 @@ DR-05   high      An AHB limit write meets an S1 read; an     The write takes a 
                   entry waiting in S2 sees the next row       nothing; S2 keeps its limits data
 DR-06   medium    ``hresetn`` one cycle after a request:      Either reset clears both ends; each end     Bench runs ``test=hclk_reset``, ``test=crossing``
                   the core writes twice, then returns stale   leaves reset after the other has seen it;
-                  data                                        a pending access ends with ERROR
+                  data                                        a pending access that the core has not
+                                                              performed ends with ERROR
 DR-07   medium    Core reset in mid-message: ``in_tready``    ``in_tready`` falls with the reset; the     Bench run ``test=core_reset``
                   stays high for a cycle and the next word    decoder hunts for a header; sessions are
                   is parsed as a header                       swept closed; pass-through is not reset
@@ -103,7 +104,9 @@ DR-01   Bench run ``test=review`` passes. The issue pipeline model finds
         no second access to a bank at one edge.
 DR-02   Bench run ``test=workload`` passes at 1,611.3 M entries/s
         (run 07, sign-off bench check).
-DR-03   Bench run ``test=backpressure`` passes, with its rate check.
+DR-03   Bench run ``test=backpressure`` passes, with its rate check and
+        the drain of a full buffer. The unit bench of the output buffer
+        passes at ``LANES`` = 2 and 3.
 DR-04   Bench run ``test=sequence`` passes. The message protocol model
         finds no error. From the ports the bench cannot show that its
         logon writes land in the buffered-update window.

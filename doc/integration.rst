@@ -287,11 +287,12 @@ rst_core_n    ``in_tready``, ``rs_valid`` and ``out_tvalid`` fall at the edge
               output buffer and counters are cleared. After release a sweep
               of 256 cycles writes "no quote" to every series, closes every
               session and disables every class, with ``in_tready`` low. AHB
-              accesses to core resources end with ERROR until the sweep ends.
-              The pass-through registers are not reset.
+              accesses to core resources end with ERROR until the sweep ends,
+              except as given in Kiewa-MQD mass-quote delta decoder, section
+              7.2. The pass-through registers are not reset.
 hresetn       The AHB slave is cleared and a pending access is abandoned.
-              ``ahb_hreadyout`` falls at once and rises a few cycles after
-              release. The core keeps running with its limits and table.
+              ``ahb_hreadyout`` stays high and ``ahb_hresp`` OKAY. The core
+              keeps running with its limits and table.
 ============  ==============================================================
 
 Either reset clears both ends of the AHB crossing's handshake (Kiewa-MQD
@@ -312,6 +313,9 @@ The top must guarantee the following.
   retime the release each on its own, so copies released by one signal may
   leave reset one cycle apart, and the first decoded message follows the
   sweep.
+- ``hclk`` runs from the assertion of ``rst_core_n`` to the end of the
+  sweep, with ``hresetn`` high or low. If ``hclk`` is stopped in that time,
+  the first core access after it starts again may end with ERROR.
 
 6.3 hresetn
 -----------
@@ -324,8 +328,13 @@ master of the block's slave. The slave's transfer state, ``ahb_hreadyout``,
 after, and an address phase at the first ``hclk`` edge after the release is
 taken, whichever slave drives HREADY. An access to a core resource made
 before the crossing is awake is held with wait states and then performed,
-so ``clk_core`` must run when the first such access is made (Kiewa-MQD
+also after a core reset that fell while ``hresetn`` was low, so ``clk_core``
+must run when the first such access is made. An access that meets the core
+sweep ends with ERROR or waits until the sweep has ended (Kiewa-MQD
 mass-quote delta decoder, section 7.2).
+
+The core decodes while ``hclk`` is stopped or ``hresetn`` is low. Only AHB
+accesses need ``hclk``.
 
 7 Scan
 ======
@@ -348,8 +357,23 @@ The lengths and polarities, and the 16 flops outside the chains, are those
 of the scan-shift simulation of run 21 (Kiewa-MQD scan and reset
 simulations, section 1). ``scan_en`` is the scan enable of every scan flop
 and the test enable of every clock gate. In mode ``func`` it must be held
-low. In mode ``shift`` it is a ``clk_core`` input
-with a budget of 3,000 ps from the mean arrival, and its hold check stays.
+low. In mode ``shift`` it switches between shift and capture on every
+pattern, so it is timed at the 10 ns period to every SE pin, with a budget
+of 3,000 ps from the mean arrival of each clock. Each SE pin is checked for
+setup and hold against its own clock only, as given in the following table.
+The paths from one clock's budget to the other clock's registers are false
+paths, and every hold check stays.
+
+==========  ===================================  ==========  ==========
+Clock       SE pins checked                      Max (ps)    Min (ps)
+==========  ===================================  ==========  ==========
+clk_core    Chains 0 to 6, clock gates on        3,000       0
+            ``clk_core``
+hclk        Chain 7, clock gates on ``hclk``     3,000       0
+==========  ===================================  ==========  ==========
+
+The shift models carry ``scan_en`` setup and hold arcs to both clock pins
+(Kiewa-MQD hand-off views, section 4.2).
 
 The scan pins lie on the west edge below the resend pins (section 2.3). The
 top may join the chains of the eight copies into longer chains or bring all
@@ -359,9 +383,9 @@ the scan inputs' setup and hold and the scan outputs' clock to output for
 timing those joins. Chain 7 must not be joined to a ``clk_core`` chain
 without a lockup latch.
 
-A top that times the block's netlist in mode ``shift`` must use copies of
-the kit's sequential libraries without the clock gates' falling-arc
-condition, as the views do (Kiewa-MQD hand-off views, section 4.1).
+A top that holds ``scan_en`` high while it times the block's netlist must
+use copies of the kit's sequential libraries without the clock gates'
+falling-arc condition, as the views do (Kiewa-MQD hand-off views, section 4.1).
 Otherwise OpenSTA passes no rising edge through a gate held open, and every
 gated register drops out of timing.
 

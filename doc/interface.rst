@@ -28,8 +28,9 @@ falls while the block holds its input for one of these reasons:
   (consecutive messages without entries),
 - an AHB table access waits for the sequence table port.
 
-With ascending series, two 8-byte entries a word and ``out_tready`` high, the
-input is never held and the entry rate is two a cycle.
+With ascending series that skip two series at each message start (a
+conflict-free workload), two 8-byte entries a word and ``out_tready`` high,
+the input is never held and the entry rate is two a cycle.
 
 1.2 Resend requests
 -------------------
@@ -61,7 +62,8 @@ takes an address phase at the first ``hclk`` edge after ``hresetn`` rises,
 whether HREADY follows this slave's HREADYOUT or comes from another slave.
 ID, STATUS and LANES reads and LO writes are answered at once. An access to a core resource
 that arrives while the crossing is still leaving reset takes wait states
-until the crossing is awake and is then performed. STATUS bit 0 can read 0
+until the crossing is awake and is then performed, unless it meets the core
+sweep (section 2). STATUS bit 0 can read 0
 in that time although the core is ready.
 
 1.5 Pass-through
@@ -102,18 +104,33 @@ Header against an AHB logon write       Sequential in one of the two orders. A h
                                         replaces the table entry. Otherwise the order is free, and
                                         the descriptor's expected field shows which order was taken.
 AHB table read against a header         Either the value before or after the header's update.
-Output buffer read against a write to   The write is performed. The read waits one cycle.
-the same bank
+Output buffer read against a write to   The read is performed. The word waits in the bank's pending
+the same bank                           register and is written in the next cycle in which the bank
+                                        is not read.
 Full resend queue                       The input is held until ``rs_ready`` takes a request. No
                                         request is lost.
 Full output buffer                      Issue stops, the entry queue fills and the input is held.
                                         No word is lost.
-Core reset during an AHB access to a    The access ends with ERROR and is never performed later.
-core resource
-AHB access to a core resource during    ERROR.
-core reset or sweep
+AHB table access behind a held header   A table access waits with wait states while the header ahead
+                                        of it is held, so it can take as long as ``rs_ready`` or
+                                        ``out_tready`` stays low. Counter and limit accesses do not
+                                        wait.
+Core reset during an AHB access to a    An access that the core performed before its reset took
+core resource                           effect may still end OKAY, up to three ``clk_core`` and four
+                                        ``hclk`` cycles after the assertion. Every other access
+                                        pending at the reset ends with ERROR and is never performed
+                                        later.
+AHB access to a core resource during    ERROR, except as in the row above and at the end of the sweep
+core reset or sweep                     (Kiewa-MQD mass-quote delta decoder, section 7.2).
 ``hclk`` reset during an access         The access is abandoned. The core completes or drops it, and
-                                        the next access after reset is performed exactly once.
+                                        the next access after reset is performed exactly once. The
+                                        next core access waits until the core has completed or
+                                        dropped the abandoned one, which for a logon lasts as long
+                                        as ``rs_ready`` stays low with a request of its session
+                                        queued.
+Core access that arrives while the      Either outcome: ERROR, or wait states and then performed
+crossing leaves an ``hclk`` reset       after the sweep.
+during the core sweep
 ======================================  ==============================================================
 
 3 Resets
@@ -128,7 +145,8 @@ Access                              Outcome
 ==================================  ============================================================
 Ingress word after the core sweep   Accepted when ``in_tready`` rises. A word with ``in_tuser``
                                     starts the first decoded message.
-AHB access after the core sweep     Performed. STATUS bit 0 reads 1.
+AHB access after the core sweep     Performed. STATUS bit 0 reads 1 from one ``clk_core`` and
+                                    three ``hclk`` cycles after the sweep ends.
 AHB access in the first ``hclk``    Performed. A core access takes wait states until the
 cycle after ``hresetn`` rises       crossing is awake and is performed once.
 ``out_tready`` after core reset     No word is offered until a decoded message arrives.

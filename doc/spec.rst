@@ -82,7 +82,8 @@ Each stream follows AXI4-Stream rules: a word moves at a rising edge of
 ``clk_core`` where valid and ready are both high, and valid, once high, stays
 high with its data unchanged until the word moves. ``rs_ready`` and
 ``out_tready`` must not depend on ``in_tvalid`` or on any other progress of
-the ingress, because the block can hold its input while it waits for them.
+the ingress or on an AHB access to this block, because the block can hold its
+input while it waits for them.
 
 ``scan_in`` and ``scan_out`` are stitched after placement. In the RTL
 ``scan_out`` is tied low and ``scan_in`` is unread.
@@ -154,8 +155,9 @@ existing quote.
 3.4 Malformed messages
 ----------------------
 
-The cases are listed below. A header of another type and a word discarded
-in the hunt state are always counted in the malformed counter (section 8.3).
+The cases are listed below. A header of another type counts once in the
+malformed counter (section 8.3), and so does each run of words discarded in
+the hunt state, which ends with a word with ``in_tlast`` or at a header.
 The entry faults are counted, once per message, only in accepted messages,
 because the entries of a dropped message are discarded unparsed.
 
@@ -214,7 +216,9 @@ Bits        Field     Meaning
 87:64       bid size  Bid size
 111:88      ask size  Ask size
 122:112     series    Series number
-123         last      Last entry of its message
+123         last      Set on the count-th entry of its message.
+                      No entry carries it when that entry is
+                      discarded or missing.
 126:124     status    Section 5.3
 127         valid     1
 ==========  ========  =========================================
@@ -291,7 +295,7 @@ Bits        Field        Meaning
 15:0        tick         Price units per tick
 31:16       band         Largest accepted delta magnitude, in ticks
 55:32       max size     Largest accepted size
-62:56       .            Zero
+62:56       .            Stored and read back as written, no effect
 63          enable       Class enabled
 ==========  ===========  ==============================================
 
@@ -429,17 +433,26 @@ An AHB access of the table takes the port in a cycle with no header read and
 passes through the write buffer in the same way as a header, so it is
 ordered after the header ahead of it. A pending access holds the next header
 so that a cycle without a header read comes, and a stream of messages
-without entries cannot hold the access back.
+without entries cannot hold the access back. A table access waits with wait
+states while the header ahead of it is held, so it can take as long as
+``rs_ready`` or ``out_tready`` stays low.
 
 6.5 Output buffer
 -----------------
 
 The output buffer is two 64x256 SRAMs used as one 128-word FIFO, even words
 in one and odd words in the other, with a bypass register that is used when
-the FIFO is empty. Each SRAM is single-port. A write always gets its bank,
-and a read that meets a write of the same bank waits one cycle, so the
-output can lose one cycle after ``out_tready`` has been low. Word order and
-content are never affected.
+the FIFO is empty. Each SRAM is single-port, and a read has priority over
+writes. Each bank has one pending-write register. A word that arrives for a
+bank that is read in the same cycle waits there and is written in the next
+cycle in which the bank is not read. Consecutive reads and consecutive words
+alternate banks, so a pending word is written in the next cycle. A read
+waits only when its bank holds a pending word and receives another, which
+takes two words arriving in one cycle (``LANES`` = 3), or when the word to
+be read is still pending. The output can therefore lose one cycle after
+``out_tready`` has been low, and the FIFO then drains at one word a cycle
+while the input brings at most one word a cycle. Word order and content are
+never affected.
 
 6.6 Limits port
 ---------------
@@ -483,7 +496,11 @@ phase at that edge is taken, whichever slave drives HREADY. ``ahb_hreadyout``
 is high and ``ahb_hresp`` is OKAY while ``hresetn`` is low and from the first
 cycle after it. The rest of the crossing keeps its synchronized reset, and
 an access to a core resource that arrives before the crossing is awake is
-held with wait states until it is, then performed.
+held with wait states until it is, then performed. This also holds when a
+core reset and its sweep fell while ``hresetn`` was low (section 7.3). An
+access that arrives while the crossing leaves an ``hclk`` reset during the
+sweep may end with ERROR, or with wait states and then be performed after
+the sweep.
 
 A reset asserted between clock edges (Kiewa-MQD design review record,
 DR-17) changes the registers that take ``hresetn`` at once. Their bus outputs
@@ -504,8 +521,13 @@ A reset of ``clk_core`` alone has these effects:
 - The decoder then hunts for a header (section 3.1), so the first complete
   message after the reset is decoded.
 - AHB accesses to core resources end with an ERROR response from the
-  assertion to the end of the sweep. An access pending at the reset ends with
-  ERROR and is never performed later.
+  assertion to the end of the sweep. An access that the core performed
+  before its reset took effect may still end OKAY, up to three ``clk_core``
+  and four ``hclk`` cycles after the assertion. Every other access pending at
+  the reset ends with ERROR and is never performed later.
+- STATUS bit 0 rises up to one ``clk_core`` and three ``hclk`` cycles after
+  the sweep ends, and an access made within that time of the end may see
+  either outcome.
 - The pass-through registers are not reset.
 
 A reset of ``hclk`` alone clears the AHB slave and aborts a pending access.
@@ -521,6 +543,19 @@ and announced by a request level that crosses through a two-flop
 synchronizer. The core performs the access and returns an acknowledge level
 through a two-flop synchronizer. Address, write data and read data are held
 stable while the request or acknowledge is pending.
+
+Each end also passes its reset state to the other. The core end's reset
+flag stays set until the ``hclk`` end has seen it, which cannot happen while
+``hclk`` is in reset or stopped, so the flag can reach the ``hclk`` end after
+the sweep has ended. The ``hclk`` end starts no access while it sees that
+flag together with the core's ready level, and the slave holds the access
+with wait states until the flag falls. A start ends with ERROR only while
+the core's ready level is low, that is in the core reset or its sweep. A
+request already raised when the flag arrives ends with ERROR, so that no
+access is performed after the core end has dropped it. With ``hclk``
+stopped across a core reset, a read presented at the first ``hclk`` edge
+can be raised before the flag arrives and then ends with ERROR (Kiewa-MQD
+integration notes, section 6.2).
 
 8 Registers
 ===========
@@ -543,7 +578,8 @@ The register map is given below.
 Address           Name         Type  Function
 ================  ===========  ====  ==============================================
 0x0000            ID           RO    0x4B4D5144
-0x0004            STATUS       RO    Bit 0 core ready (out of reset, sweep done)
+0x0004            STATUS       RO    Bit 0 core ready (out of reset, sweep done).
+                                     Bits 31:1 read 0.
 0x0008            LANES        RO    Lane count
 0x0100-0x012C     COUNT[0-11]  RO    Event counters (section 8.3)
 0x1000 + 8c       LIMIT_LO[c]  RW    Class ``c``: tick and band
@@ -554,8 +590,10 @@ Address           Name         Type  Function
 
 A write of a LO word is held in a staging register on the ``hclk`` side. A
 write of the HI word writes the whole row, with the staged LO word, to the
-core. A read of either word reads the row from the core. The limits row is
-written to every lane's copy in the same cycle and read from lane 0's copy.
+core. One staging register serves every LIMIT_LO and one every SEQ_LO. A HI
+write uses it and leaves it unchanged. Only ``hresetn`` clears it. A read of
+either word reads the row from the core. The limits row is written to every
+lane's copy in the same cycle and read from lane 0's copy.
 Table accesses pass through the sequence tracker's write buffer, so a logon
 write replaces a buffered update of the same session.
 
@@ -579,7 +617,8 @@ Index  Event
 8      Single error corrected
 9      Uncorrectable error
 10     Resend request queued
-11     Issue cycle lost to a bank conflict
+11     Cycle in which an entry waits for rule 1 or 2
+       (section 6.2), in any slot
 =====  ====================================================
 
 9 Scan
@@ -721,6 +760,15 @@ Core                      206.712 x 227.070 um
 Starting utilization      53.09% (run 08's netlist)
 Aspect ratio              1.099
 ========================  ===================
+
+Two later changes each followed a failing test. The output buffer's reads
+waited for every write of their bank, so after a stall the FIFO never
+drained while the input had idle cycles (unit bench of the output buffer,
+and the drain case of bench run ``test=backpressure``). The reads now have
+priority and each bank has a pending-write register (section 6.5). The
+crossing ended the first core access with ERROR after a core reset that
+fell while ``hresetn`` was low (bench run ``test=core_reset``), and now
+holds it until its reset handshake has completed (section 7.3).
 
 A later change to the RTL needs a reason from a report, a review or a
 failing test, which its commit message names.
