@@ -46,7 +46,8 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # Continuous integration
-ci: bench unit xprop xprop-bad trunk-report-bad place signoff-early check-floorplan check-floorplan-bad
+ci: bench unit xprop xprop-bad trunk-report-bad place check-scan-enable-placed signoff-early \
+    check-floorplan check-floorplan-bad
 
 # ============================================================================
 # Full sign-off
@@ -62,8 +63,8 @@ ci: bench unit xprop xprop-bad trunk-report-bad place signoff-early check-floorp
 # in run 20 they were copied by hand as sign-off started, and its rebuilt
 # check read the old ones first. A run without it holds the committed
 # views to the built ones.
-OWN_CHECKS := check-outline check-skew check-slvt trunk-report scan-shift scan-shift-bad \
-              check-outline-bad check-skew-bad check-slvt-bad \
+OWN_CHECKS := check-outline check-skew check-slvt trunk-report check-scan-enable scan-shift scan-shift-bad \
+              check-outline-bad check-skew-bad check-slvt-bad check-scan-enable-bad \
               xprop xprop-bad trunk-report-bad
 
 signoff: $(SIGNOFF_STAGE)

@@ -24,13 +24,6 @@ set_clock_uncertainty -setup 37.0 [all_clocks]
 set_clock_uncertainty -hold   8.0 [all_clocks]
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Scan enable held high for the whole shift
-set_case_analysis 1 [kiewa_ports scan_en]
-
-# ============================================================================
 # Port environment and grade
 # ============================================================================
 
@@ -48,6 +41,24 @@ kiewa_budget clk_core $shift_budget [concat {in_* rs_* out_* pt_*} $kiewa_scan_c
 
 # hclk ports
 kiewa_budget hclk $shift_budget [concat {ahb_*} $kiewa_scan_ahb]
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+# scan_en is left free, since it switches between shift and capture on every
+# pattern, and is timed to the scan flops and clock gates of both clocks. It
+# takes the clk_core budget above and the same budget from hclk here.
+set scan_enable_hclk [at_mean_arrival [get_name [kiewa_clock hclk]]]
+set_input_delay {*}$scan_enable_hclk -max $shift_budget -add_delay [kiewa_ports scan_en]
+set_input_delay {*}$scan_enable_hclk -min 0.0           -add_delay [kiewa_ports scan_en]
+
+# Each register checks scan_en against the budget of its own clock only. The
+# other clock's budget would fall under the 1,241.2 ps crossing bound below,
+# which a 3,000 ps input delay cannot meet.
+set_false_path -from [kiewa_clock clk_core] -through [kiewa_ports scan_en] -to [kiewa_clock hclk]
+# As above, the hclk budget is not checked at clk_core registers
+set_false_path -from [kiewa_clock hclk] -through [kiewa_ports scan_en] -to [kiewa_clock clk_core]
 
 # ============================================================================
 # Resets and crossings

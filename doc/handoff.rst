@@ -25,6 +25,10 @@ File                             Format          Corner or mode      Made from
 ``kiewa_mqd_tt_early.lib``
 ``kiewa_mqd_ff.lib``,            Liberty (NLDM)  FF, 0.77 V, 0 C     As SS
 ``kiewa_mqd_ff_early.lib``
+``kiewa_mqd_shift_ss.lib``,      Liberty (NLDM)  SS, TT, FF          As the three corners above, mode
+``kiewa_mqd_shift_tt.lib``,                                          ``shift``, with ``scan_en`` arcs
+``kiewa_mqd_shift_ff.lib``,                                          (section 4.2)
+each with its ``_early.lib``
 ``kiewa_mqd.v``                  Verilog         All                 ``write_verilog`` on ``6_final.odb``,
                                                                      without physical-only cells
 ``kiewa_mqd_phys.v``             Verilog         All                 ``write_verilog -include_pwr_gnd`` on
@@ -39,8 +43,8 @@ File                             Format          Corner or mode      Made from
 
 The flow's own ``6_final.sdc`` is the functional SDC with ``scan_en`` left
 free and is not handed off. It is required only as a sign that the final
-stage completed. The LEF and the six Liberty files of the released database
-are committed under ``views/`` as well (section 9). What the top needs to
+stage completed. The LEF and the twelve Liberty files of the released
+database are committed under ``views/`` as well (section 9). What the top needs to
 place and close the block is given in Kiewa-MQD integration notes.
 
 2 Targets
@@ -53,14 +57,14 @@ in ``flow/views.mk`` and are given below.
 Target                 Result
 =====================  ===============================================================
 ``views``              Every view and every check below but ``views-sdc-check``, then
-                       a check that all 14 files are present
+                       a check that all 20 files are present
 ``views-all``          ``views``, then ``views-sdc-check``
 ``views-kit``          Run-time copies of the kit's sequential libraries (section 4.1)
 ``views-gds``          ``kiewa_mqd.gds``, then the stream check (section 3.3)
 ``views-lef``          ``kiewa_mqd.lef``, then the abstract check (section 3.3)
-``views-lib``          The six Liberty files
-``views-arcs``         Comparison of the models with the block at SS and FF
-                       (section 4.4)
+``views-lib``          The twelve Liberty files, six for each mode
+``views-arcs``         Comparison of the models of each mode with the block at SS
+                       and FF (section 4.4)
 ``views-netlist``      ``kiewa_mqd.v``, ``kiewa_mqd_phys.v``
 ``views-spef``         ``kiewa_mqd_all_corners.spef``
 ``views-sdc``          ``kiewa_mqd_func.sdc``, ``kiewa_mqd_shift.sdc``
@@ -204,17 +208,18 @@ The kit's clock gates give their falling CLK to GCLK arc the condition
 ``ENA`` or ``SE``. When ``scan_en`` is held high, as in mode ``shift``, the
 condition is always true and OpenSTA then disables the gate's unconditional
 arc, so that no rising edge passes the gate and every gated register drops
-out of timing. ``make views-kit`` therefore writes copies of the nine
-sequential libraries without that condition into ``build/views_work``, and
-every session of the views reads them. Sign-off mends the kit in the same
-way, and a top that times the block's netlist in mode ``shift`` must do the
-same.
+out of timing. Neither mode of the block holds ``scan_en`` high, but a top
+may. ``make views-kit`` therefore writes copies of the nine sequential
+libraries without that condition into ``build/views_work``, and every
+session of the views reads them. Sign-off mends the kit in the same way, and
+a top that holds ``scan_en`` high while timing the block's netlist must do
+the same.
 
 4.2 Arcs
 --------
 
-The session reads the routed database, the parasitics and the functional
-SDC with its clocks, case analysis, grade and exceptions. The SDC's port
+The session reads the routed database, the parasitics and the mode's SDC
+with its clocks, case analysis, grade and exceptions. The SDC's port
 delays, driving cells and loads are recorded and not set, because the model
 times every port from its clock's edge at the clock pin, at the slews and
 loads of its tables. A driving cell would add its delay to every arc from
@@ -248,10 +253,30 @@ axis is the grade's transition limit and is written as the pin's
 ``max_transition``.
 
 The model has no arc for the two resets, which the SDC times only by their
-bound from the port (section 6.2), for ``scan_en``, which mode ``func`` holds
-at 0, or for ``ahb_htrans[0]``, which the logic never reads. The scan inputs
-have the setup and hold arcs of the scan flops' SI pins, which the kit does
-not condition on ``SE``, and the scan outputs their clock-to-output arcs.
+bound from the port (section 6.2), or for ``ahb_htrans[0]``, which the logic
+never reads. The scan inputs have the setup and hold arcs of the scan flops'
+SI pins, which the kit does not condition on ``SE``, and the scan outputs
+their clock-to-output arcs.
+
+The models of mode ``func`` have no arc for ``scan_en``, which that mode
+holds at 0. In mode ``shift`` it is left free at the 10 ns period, with a
+budget from each clock, and reaches the SE pins of the scan flops and the
+test enables of the clock gates on both clocks. The shift models therefore
+give ``scan_en`` setup and hold arcs to both clock pins, as given in the
+following table. A port's slack is the worst over all its clocks, so each
+of these arcs is read from the worst path that its own clock captures. One
+arc would not serve both, since the two clocks reach their registers with
+different insertion delays.
+
+==============  ==========================================  ================================
+Related pin     Endpoints                                   Arcs
+==============  ==========================================  ================================
+``clk_core``    SE pins of chains 0 to 6, clock gates on    ``setup_rising``, ``hold_rising``
+                ``clk_core``
+``hclk``        SE pins of chain 7, clock gates on          ``setup_rising``, ``hold_rising``
+                ``hclk``
+==============  ==========================================  ================================
+
 
 OpenSTA keeps one timing group of a kind between two pins and drops a
 second one marked ``min_delay_flag``. The earliest clock to output is
@@ -264,6 +289,9 @@ setup, hold and insertion arcs, for example:
 
     read_liberty -corner ff -max views/kiewa_mqd_ff.lib
     read_liberty -corner ff -min views/kiewa_mqd_ff_early.lib
+
+The shift models are read in the same pairs (``kiewa_mqd_shift_ff.lib`` with
+``kiewa_mqd_shift_ff_early.lib``).
 
 4.3 Grade
 ---------
@@ -296,10 +324,11 @@ database with its parasitics and the grade, and as the model, instantiated
 in a wrapper read by OpenSTA with both libraries, the top's grade and the
 setting of section 4.3. Both use a clock slew of 25 ps, a data slew of
 25 ps and a load of 7 fF, which lie between the index points, so that the
-model's figures are interpolated. The report, ``build/views_work/arcs_ss.rpt``
-and ``arcs_ff.rpt``, gives the arcs of ten ports one by one, the largest
-difference of each kind over every port, and the same arcs with the top's
-derate left on the model cell. The step fails when an arc of the block is
+model's figures are interpolated. The report of each mode and corner,
+``build/views_work/arcs_ss.rpt`` to ``arcs_shift_ff.rpt``, gives the arcs
+of ten ports one by one (in mode ``shift`` also ``scan_en`` to each clock),
+the largest difference of each kind over every port, and the same arcs with
+the top's derate left on the model cell. The step fails when an arc of the block is
 missing from the model. The ports left out of the model (section 4.2) are
 named in the report. A third session times two copies of the model stacked
 north to south, the lower copy's ``pt_in`` on the upper copy's ``pt_out``
@@ -399,7 +428,7 @@ finds a trunk exception, and the report is then moved to
 9 Committed views
 =================
 
-The LEF and the six Liberty files are committed under ``views/`` once they
+The LEF and the twelve Liberty files are committed under ``views/`` once they
 are built from the database to be released, with the command that wrote
 them named in their first line. ``make views-commit`` copies them from
 ``build/views``. The sign-off configuration lists both patterns under

@@ -21,7 +21,6 @@ VIEWS_NETLIST  := $(VIEWS_RESULTS)/6_final.v
 VIEWS_FLOW_SDC := $(VIEWS_RESULTS)/6_final.sdc
 
 VIEWS_MODES    := func shift
-VIEWS_LIB_MODE := func
 VIEWS_GRADE    := $(FLOW_ROOT)/constraints/kiewa_mqd_grade.tcl
 
 # Kit views. The sequential libraries are read from copies in VIEWS_WORK
@@ -45,6 +44,11 @@ VIEWS_LIBS_tt   := $(call views_libs,TT)
 VIEWS_LIBS_ff   := $(call views_libs,FF)
 VIEWS_KIT_SEQ   := $(addprefix $(VIEWS_LIB_DIR)/,$(foreach corner,SS TT FF,$(call views_seq,$(corner))))
 
+# Models of each mode. Those of mode func keep the plain names that the top
+# reads, those of mode shift carry the mode: $(1) mode, $(2) corner
+VIEWS_LIB_MODES := func shift
+views_lib_name   = kiewa_mqd_$(if $(filter func,$(1)),,$(1)_)$(2)
+
 # Corners at which the SDC is written and checked against sign-off
 VIEWS_SDC_CORNERS := ss ff
 
@@ -54,8 +58,9 @@ VIEWS_SDC_CORNERS := ss ff
 
 VIEWS_GDS_OUT     := $(VIEWS_DIR)/kiewa_mqd.gds
 VIEWS_LEF_OUT     := $(VIEWS_DIR)/kiewa_mqd.lef
-VIEWS_LIB_OUT     := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/kiewa_mqd_$(corner).lib \
-                       $(VIEWS_DIR)/kiewa_mqd_$(corner)_early.lib)
+VIEWS_LIB_OUT     := $(foreach mode,$(VIEWS_LIB_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                       $(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner)).lib \
+                       $(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner))_early.lib))
 VIEWS_NETLIST_OUT := $(VIEWS_DIR)/kiewa_mqd.v $(VIEWS_DIR)/kiewa_mqd_phys.v
 VIEWS_SPEF_OUT    := $(VIEWS_DIR)/kiewa_mqd_all_corners.spef
 VIEWS_SDC_OUT     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/kiewa_mqd_$(mode).sdc)
@@ -133,10 +138,11 @@ views-inputs:
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 
 # The kit's clock gates give their falling CLK to GCLK arc the condition
-# ENA or SE. With scan_en held high in mode shift the condition is always
-# true, and OpenSTA then disables the gate's unconditional arc, so that no
-# rising edge passes a gate and every gated register drops out of timing.
-# Every session reads copies without that condition, as sign-off does.
+# ENA or SE. With scan_en held high the condition is always true, and
+# OpenSTA then disables the gate's unconditional arc, so that no rising edge
+# passes a gate and every gated register drops out of timing. Neither mode
+# holds it high now, but every session reads copies without that condition,
+# as sign-off does, so that the views are timed as sign-off times them.
 views-kit: views-inputs
 	@set -e; mkdir -p $(VIEWS_SEQ_DIR); \
 	for library in $(VIEWS_KIT_SEQ); do \
@@ -167,41 +173,47 @@ views-lef: views-inputs
 	$(call views_verify,env VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_LEF_OUT) VIEWS_ODB=$(VIEWS_ODB) \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/views_lef_check.tcl,lef_check)
 
-# One session per corner, each writing the latest and the earliest model.
-# With several corners in one session the model takes the slow corner's
-# clock to output at every corner.
+# One session per mode and corner, each writing the latest and the earliest
+# model. With several corners in one session the model takes the slow
+# corner's clock to output at every corner.
 views-lib: views-kit
 	@set -e; rm -f $(VIEWS_LIB_OUT); \
 	$(call views_need,$(sort $(VIEWS_LIBS_ss) $(VIEWS_LIBS_tt) $(VIEWS_LIBS_ff))); \
-	$(foreach corner,$(VIEWS_CORNERS), \
+	$(foreach mode,$(VIEWS_LIB_MODES),$(foreach corner,$(VIEWS_CORNERS), \
 	  VIEWS_LIBERTY="$(VIEWS_LIBS_$(corner))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
-	  VIEWS_MODE_SDC=$(FLOW_ROOT)/constraints/kiewa_mqd_$(VIEWS_LIB_MODE).sdc VIEWS_CORNER=$(corner) \
-	  VIEWS_OUTPUT=$(VIEWS_DIR)/kiewa_mqd_$(corner).lib \
-	  VIEWS_EARLY_OUTPUT=$(VIEWS_DIR)/kiewa_mqd_$(corner)_early.lib \
-	    $(call views_openroad,views_liberty.tcl,lib_$(corner)); \
-	  grep '^views:' $(VIEWS_WORK)/lib_$(corner).log;) \
+	  VIEWS_MODE_SDC=$(FLOW_ROOT)/constraints/kiewa_mqd_$(mode).sdc VIEWS_CORNER=$(corner) \
+	  VIEWS_OUTPUT=$(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner)).lib \
+	  VIEWS_EARLY_OUTPUT=$(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner))_early.lib \
+	    $(call views_openroad,views_liberty.tcl,lib_$(mode)_$(corner)); \
+	  grep '^views:' $(VIEWS_WORK)/lib_$(mode)_$(corner).log;)) \
 	$(call views_check,lib,$(VIEWS_LIB_OUT))
 
-# The models at SS and FF against the block's own timing, and two stacked
-# copies on the models, in a report in VIEWS_WORK
+# The models of each mode at SS and FF against the block's own timing, and
+# two stacked copies on the models, in a report in VIEWS_WORK named as the
+# model (arcs_ss.rpt, arcs_shift_ss.rpt)
+VIEWS_ARCS_OUT := $(foreach mode,$(VIEWS_LIB_MODES),$(foreach corner,ss ff, \
+                    $(VIEWS_WORK)/$(subst kiewa_mqd,arcs,$(call views_lib_name,$(mode),$(corner))).rpt))
+
 views-arcs: views-lib
 	@set -e; \
-	$(foreach corner,ss ff, \
-	  rm -f $(VIEWS_WORK)/arcs_$(corner).rpt; \
+	$(foreach mode,$(VIEWS_LIB_MODES),$(foreach corner,ss ff, \
+	  $(eval views_model := $(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner))) \
+	  $(eval views_arcs := $(subst kiewa_mqd,arcs,$(call views_lib_name,$(mode),$(corner)))) \
+	  rm -f $(VIEWS_WORK)/$(views_arcs).rpt; \
 	  VIEWS_LIBERTY="$(VIEWS_LIBS_$(corner))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
-	  VIEWS_MODE_SDC=$(FLOW_ROOT)/constraints/kiewa_mqd_$(VIEWS_LIB_MODE).sdc VIEWS_CORNER=$(corner) \
-	  VIEWS_WORK=$(VIEWS_WORK) VIEWS_ARCS_SIDE=block \
-	    $(call views_openroad,views_arcs.tcl,arcs_$(corner)_block); \
-	  VIEWS_CORNER=$(corner) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ARCS_SIDE=model \
-	  VIEWS_MODEL=$(VIEWS_DIR)/kiewa_mqd_$(corner).lib VIEWS_MODEL_EARLY=$(VIEWS_DIR)/kiewa_mqd_$(corner)_early.lib \
-	  VIEWS_OUTPUT=$(VIEWS_WORK)/arcs_$(corner).rpt \
-	    $(call views_sta,views_arcs.tcl,arcs_$(corner)_model); \
-	  VIEWS_CORNER=$(corner) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ARCS_SIDE=stack \
-	  VIEWS_MODEL=$(VIEWS_DIR)/kiewa_mqd_$(corner).lib VIEWS_MODEL_EARLY=$(VIEWS_DIR)/kiewa_mqd_$(corner)_early.lib \
-	  VIEWS_OUTPUT=$(VIEWS_WORK)/arcs_$(corner).rpt \
-	    $(call views_sta,views_arcs.tcl,arcs_$(corner)_stack); \
-	  sed -n '/^Every port/,$$p' $(VIEWS_WORK)/arcs_$(corner).rpt;) \
-	$(call views_check,arcs,$(VIEWS_WORK)/arcs_ss.rpt $(VIEWS_WORK)/arcs_ff.rpt)
+	  VIEWS_MODE_SDC=$(FLOW_ROOT)/constraints/kiewa_mqd_$(mode).sdc VIEWS_CORNER=$(corner) \
+	  VIEWS_WORK=$(VIEWS_WORK) VIEWS_ARCS_NAME=$(views_arcs) VIEWS_ARCS_SIDE=block \
+	    $(call views_openroad,views_arcs.tcl,$(views_arcs)_block); \
+	  VIEWS_CORNER=$(corner) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ARCS_NAME=$(views_arcs) VIEWS_ARCS_SIDE=model \
+	  VIEWS_MODEL=$(views_model).lib VIEWS_MODEL_EARLY=$(views_model)_early.lib \
+	  VIEWS_OUTPUT=$(VIEWS_WORK)/$(views_arcs).rpt \
+	    $(call views_sta,views_arcs.tcl,$(views_arcs)_model); \
+	  VIEWS_CORNER=$(corner) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ARCS_NAME=$(views_arcs) VIEWS_ARCS_SIDE=stack \
+	  VIEWS_MODEL=$(views_model).lib VIEWS_MODEL_EARLY=$(views_model)_early.lib \
+	  VIEWS_OUTPUT=$(VIEWS_WORK)/$(views_arcs).rpt \
+	    $(call views_sta,views_arcs.tcl,$(views_arcs)_stack); \
+	  sed -n '/^Every port/,$$p' $(VIEWS_WORK)/$(views_arcs).rpt;)) \
+	$(call views_check,arcs,$(VIEWS_ARCS_OUT))
 
 views-netlist: views-inputs
 	@set -e; rm -f $(VIEWS_NETLIST_OUT); \

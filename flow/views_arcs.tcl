@@ -2,7 +2,7 @@
 # views_arcs.tcl  Model arcs against the block's own timing
 # ----------------------------------------------------------------------------
 #
-# Run three times at one corner: VIEWS_ARCS_SIDE=block (openroad) times the
+# Run three times at one corner and mode: VIEWS_ARCS_SIDE=block (openroad) times the
 # routed block with its parasitics and the mode's grade, and writes its
 # figures, its clocks, a wrapper around the block and a stack of two copies;
 # VIEWS_ARCS_SIDE=model (sta) times the wrapper on the Liberty models and
@@ -16,7 +16,11 @@ foreach name {VIEWS_ARCS_SIDE VIEWS_CORNER VIEWS_WORK} {
 }
 set side   $::env(VIEWS_ARCS_SIDE)
 set corner [string tolower $::env(VIEWS_CORNER)]
-set block_figures [file join $::env(VIEWS_WORK) arcs_${corner}_block.tcl]
+set name   arcs_$corner
+if {[info exists ::env(VIEWS_ARCS_NAME)] && $::env(VIEWS_ARCS_NAME) ne ""} {
+  set name $::env(VIEWS_ARCS_NAME)
+}
+set block_figures [file join $::env(VIEWS_WORK) ${name}_block.tcl]
 set wrapper       [file join $::env(VIEWS_WORK) arcs_wrapper.v]
 set stack         [file join $::env(VIEWS_WORK) arcs_stack.v]
 
@@ -43,6 +47,31 @@ proc settle {} {
   sta::worst_slack_cmd min
 }
 
+# An input with delays from several clocks (scan_en in mode shift) is
+# measured to each clock apart and named with it, as in "scan_en (hclk)"
+proc clocks_of {ports_by_clock name} {
+  set clocks {}
+  dict for {clock ports} $ports_by_clock {
+    if {$name in $ports} {
+      lappend clocks $clock
+    }
+  }
+  return $clocks
+}
+
+proc port_slack {port clock apart side rf} {
+  if {!$apart} {
+    return [get_property $port slack_${side}_$rf]
+  }
+  set slack INF
+  foreach end [find_timing_paths -${rf}_from $port -to [get_clocks $clock] -path_delay $side \
+                 -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {$slack eq "INF" ? [sta::time_sta_ui [$end slack]]
+                                      : min($slack, [sta::time_sta_ui [$end slack]])}]
+  }
+  return $slack
+}
+
 proc measure {ports_by_clock periods} {
   set figures {}
   dict for {clock ports} $ports_by_clock {
@@ -50,14 +79,16 @@ proc measure {ports_by_clock periods} {
     foreach name $ports {
       set port [get_ports $name]
       set input [expr {[get_property $port direction] eq "input"}]
+      set apart [expr {[llength [clocks_of $ports_by_clock $name]] > 1}]
+      set key [expr {$apart ? "$name ($clock)" : $name}]
       foreach rf {rise fall} {
-        set late  [get_property $port slack_max_$rf]
-        set early [get_property $port slack_min_$rf]
+        set late  [port_slack $port $clock $apart max $rf]
+        set early [port_slack $port $clock $apart min $rf]
         if {[finite $late]} {
-          dict set figures $name [expr {$input ? "setup" : "late"}] $rf [expr {$period - $late}]
+          dict set figures $key [expr {$input ? "setup" : "late"}] $rf [expr {$period - $late}]
         }
         if {[finite $early]} {
-          dict set figures $name [expr {$input ? "hold" : "early"}] $rf [expr {$input ? -$early : $early}]
+          dict set figures $key [expr {$input ? "hold" : "early"}] $rf [expr {$input ? -$early : $early}]
         }
       }
     }
@@ -70,9 +101,9 @@ proc set_port_delays {ports_by_clock} {
     foreach name $ports {
       set port [get_ports $name]
       if {[get_property $port direction] eq "input"} {
-        set_input_delay 0 -clock [get_clocks $clock] $port
+        set_input_delay 0 -clock [get_clocks $clock] -add_delay $port
       } else {
-        set_output_delay 0 -clock [get_clocks $clock] $port
+        set_output_delay 0 -clock [get_clocks $clock] -add_delay $port
       }
     }
   }
@@ -102,7 +133,10 @@ if {$side eq "block"} {
       set clock [get_name $clock]
     }
     foreach port [lindex $arguments end] {
-      dict set port_clock [get_full_name $port] $clock
+      set name [get_full_name $port]
+      if {![dict exists $port_clock $name] || $clock ni [dict get $port_clock $name]} {
+        dict lappend port_clock $name $clock
+      }
     }
   }
   proc set_input_delay {args} { views_record_delay $args }
@@ -146,15 +180,18 @@ if {$side eq "block"} {
   # constant in the mode
   set by_clock {}
   set left_out {}
-  dict for {name clock} $port_clock {
+  dict for {name clocks} $port_clock {
     if {$name in [dict values $sources]} continue
     if {[dict exists $excepted $name]
         || [sta::pin_sim_logic_value [sta::get_port_pin_error port [get_ports $name]]] in {0 1}} {
       lappend left_out $name
       continue
     }
-    dict lappend by_clock $clock $name
+    foreach clock $clocks {
+      dict lappend by_clock $clock $name
+    }
   }
+  set mode [regsub {^kiewa_mqd_} [file rootname [file tail $::env(VIEWS_MODE_SDC)]] {}]
   set_port_delays $by_clock
   set_load $load [all_outputs]
   read_spef $::env(VIEWS_SPEF)
@@ -223,6 +260,7 @@ if {$side eq "block"} {
   puts $stream [list set block $figures]
   puts $stream [list set left_out $left_out]
   puts $stream [list set uncertainty $uncertainty]
+  puts $stream [list set mode $mode]
   close $stream
   puts "views: block figures of [dict size $figures] ports written"
   exit 0
@@ -301,6 +339,19 @@ set_input_transition $data_slew [all_inputs]
 set_input_transition $clock_slew [get_ports [dict values $sources]]
 set_load $load [all_outputs]
 
+# As in the block's SDC, an input timed against several clocks is checked
+# against each from that clock's delay alone
+set clock_names [dict keys $by_clock]
+foreach launch $clock_names {
+  foreach name [dict get $by_clock $launch] {
+    foreach capture $clock_names {
+      if {$capture ne $launch && $name in [dict get $by_clock $capture]} {
+        set_false_path -from [get_clocks $launch] -through [get_ports $name] -to [get_clocks $capture]
+      }
+    }
+  }
+}
+
 # The top keeps its own grade and sets the model cell to 1, since the
 # model's arcs carry the grade already
 set model_cell [get_lib_cells */[get_property [get_cells u_block] ref_name]]
@@ -329,10 +380,15 @@ set graded_twice [measure $by_clock $periods]
 
 set names {setup "setup" hold "hold" late "clock to output, latest" early "clock to output, earliest"}
 set stream [open $::env(VIEWS_OUTPUT) w]
-puts $stream "Model arcs against the routed block at [string toupper $corner], mode func, with the long-life grade"
+puts $stream "Model arcs against the routed block at [string toupper $corner], mode $mode, with the long-life grade"
 puts $stream [format "Clock slew %s ps, data slew %s ps, output load %s fF, port delays 0" $clock_slew $data_slew $load]
 puts $stream ""
 puts $stream [format "%-14s %-26s %-5s %10s %10s %8s %14s" Port Arc Edge "Block ps" "Model ps" "Diff ps" "Graded twice"]
+foreach key [dict keys $block] {
+  if {[string match "* (*)" $key]} {
+    lappend shown $key
+  }
+}
 foreach name $shown {
   if {![dict exists $block $name]} {
     error "views: $name has no figures on the block"

@@ -27,6 +27,8 @@ set loads       {1 5 10 20 40}
 # the model times every port from its clock's edge at the clock pin, at the
 # slews and loads of its tables. A driving cell would add its own delay to
 # every arc from its port, and on a clock port to every arc of the model.
+# A port with a delay from more than one clock (scan_en in mode shift) gets
+# arcs to each of them.
 set port_clock {}
 set excepted {}
 foreach command {set_driving_cell set_input_delay set_output_delay set_load set_max_delay set_false_path} {
@@ -41,7 +43,10 @@ proc views_record_delay {arguments} {
     set clock [get_name $clock]
   }
   foreach port [lindex $arguments end] {
-    dict set port_clock [get_full_name $port] $clock
+    set name [get_full_name $port]
+    if {![dict exists $port_clock $name] || $clock ni [dict get $port_clock $name]} {
+      dict lappend port_clock $name $clock
+    }
   }
 }
 proc set_input_delay {args} { views_record_delay $args }
@@ -92,27 +97,36 @@ set inputs {}
 set outputs {}
 # Ports held constant by the mode's case analysis get no arc either
 set constant {}
-dict for {name clock} $port_clock {
+set clocked_apart {}
+dict for {name clocks} $port_clock {
   if {$name in $clock_ports || [dict exists $excepted $name]} continue
   set port [get_ports $name]
   if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
     lappend constant $name
     continue
   }
-  if {[get_property $port direction] eq "input"} {
-    dict lappend inputs $clock $port
-  } else {
-    dict lappend outputs $clock $port
+  if {[llength $clocks] > 1} {
+    if {[get_property $port direction] ne "input"} {
+      error "views: output $name has delays from [join $clocks { and }]"
+    }
+    lappend clocked_apart $name
+  }
+  foreach clock $clocks {
+    if {[get_property $port direction] eq "input"} {
+      dict lappend inputs $clock $port
+    } else {
+      dict lappend outputs $clock $port
+    }
   }
 }
 dict for {clock ports} $inputs {
-  set_input_delay 0 -clock [get_clocks $clock] $ports
+  set_input_delay 0 -clock [get_clocks $clock] -add_delay $ports
 }
 dict for {clock ports} $outputs {
-  set_output_delay 0 -clock [get_clocks $clock] $ports
+  set_output_delay 0 -clock [get_clocks $clock] -add_delay $ports
 }
-set data_inputs [concat {*}[dict values $inputs]]
-set model_outputs [concat {*}[dict values $outputs]]
+set data_inputs [lsort -unique [concat {*}[dict values $inputs]]]
+set model_outputs [lsort -unique [concat {*}[dict values $outputs]]]
 
 # ============================================================================
 # Arcs at every index point
@@ -131,6 +145,22 @@ proc settle {} {
   sta::worst_slack_cmd min
 }
 
+# A port's slack is the worst over all its clocks, so a port timed against
+# more than one takes each clock's slack from the paths that it captures
+proc port_slack {port clock side rf} {
+  global clocked_apart
+  if {[get_full_name $port] ni $clocked_apart} {
+    return [get_property $port slack_${side}_$rf]
+  }
+  set slack INF
+  foreach end [find_timing_paths -${rf}_from $port -to [get_clocks $clock] -path_delay $side \
+                 -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {$slack eq "INF" ? [sta::time_sta_ui [$end slack]]
+                                      : min($slack, [sta::time_sta_ui [$end slack]])}]
+  }
+  return $slack
+}
+
 proc record_inputs {clock_index data_index} {
   global inputs arcs
   dict for {clock ports} $inputs {
@@ -138,13 +168,13 @@ proc record_inputs {clock_index data_index} {
     foreach port $ports {
       set name [get_full_name $port]
       foreach rf {rise fall} {
-        set late  [get_property $port slack_max_$rf]
-        set early [get_property $port slack_min_$rf]
+        set late  [port_slack $port $clock max $rf]
+        set early [port_slack $port $clock min $rf]
         if {[finite $late]} {
-          dict set arcs $name setup $rf $clock_index $data_index [expr {$period - $late}]
+          dict set arcs $name $clock setup $rf $clock_index $data_index [expr {$period - $late}]
         }
         if {[finite $early]} {
-          dict set arcs $name hold $rf $clock_index $data_index [expr {-$early}]
+          dict set arcs $name $clock hold $rf $clock_index $data_index [expr {-$early}]
         }
       }
     }
@@ -158,13 +188,13 @@ proc record_outputs {clock_index load_index} {
     foreach port $ports {
       set name [get_full_name $port]
       foreach rf {rise fall} {
-        set late  [get_property $port slack_max_$rf]
-        set early [get_property $port slack_min_$rf]
+        set late  [port_slack $port $clock max $rf]
+        set early [port_slack $port $clock min $rf]
         if {[finite $late] && [finite $early]} {
-          dict set arcs $name late  $rf $clock_index $load_index [expr {$period - $late}]
-          dict set arcs $name early $rf $clock_index $load_index $early
-          dict set arcs $name late_slew  $rf $clock_index $load_index [get_property $port slew_max_$rf]
-          dict set arcs $name early_slew $rf $clock_index $load_index [get_property $port slew_min_$rf]
+          dict set arcs $name $clock late  $rf $clock_index $load_index [expr {$period - $late}]
+          dict set arcs $name $clock early $rf $clock_index $load_index $early
+          dict set arcs $name $clock late_slew  $rf $clock_index $load_index [get_property $port slew_max_$rf]
+          dict set arcs $name $clock early_slew $rf $clock_index $load_index [get_property $port slew_min_$rf]
         }
       }
     }
@@ -236,16 +266,18 @@ foreach load $loads {
 # A port whose arcs exist at some index points and not at others is an error
 set points_inputs  [expr {[llength $clock_slews] * [llength $data_slews]}]
 set points_outputs [expr {[llength $clock_slews] * [llength $loads]}]
-dict for {name kinds} $arcs {
-  dict for {kind edges} $kinds {
-    dict for {rf rows} $edges {
-      set count 0
-      dict for {row columns} $rows {
-        incr count [dict size $columns]
-      }
-      set want [expr {$kind in {setup hold} ? $points_inputs : $points_outputs}]
-      if {$count != $want} {
-        error "views: $name $kind $rf has $count of $want index points"
+dict for {name clocks} $arcs {
+  dict for {clock kinds} $clocks {
+    dict for {kind edges} $kinds {
+      dict for {rf rows} $edges {
+        set count 0
+        dict for {row columns} $rows {
+          incr count [dict size $columns]
+        }
+        set want [expr {$kind in {setup hold} ? $points_inputs : $points_outputs}]
+        if {$count != $want} {
+          error "views: $name $kind $rf to $clock has $count of $want index points"
+        }
       }
     }
   }
@@ -344,7 +376,7 @@ foreach port [get_ports *] {
 }
 
 proc write_pin {stream indent name side} {
-  global arcs port_clock clock_ports clock_slews data_slews loads insertion design clock_pin_of clock_of_pin
+  global arcs clock_ports clock_slews data_slews loads insertion design clock_pin_of clock_of_pin
   set port [get_ports $name]
   set direction [get_property $port direction]
   set pad [string repeat " " $indent]
@@ -368,9 +400,11 @@ proc write_pin {stream indent name side} {
       puts $stream "$pad      }"
     }
   }
+  set port_arcs {}
   if {[dict exists $arcs $name]} {
-    set clock [dict get $port_clock $name]
-    set kinds [dict get $arcs $name]
+    set port_arcs [dict get $arcs $name]
+  }
+  dict for {clock kinds} $port_arcs {
     foreach {kind type} {setup setup_rising hold hold_rising} {
       if {![dict exists $kinds $kind]} continue
       puts $stream "$pad      timing () {"
@@ -487,8 +521,10 @@ proc write_library {path library side} {
   close $stream
 }
 
-write_library $::env(VIEWS_OUTPUT) ${design}_$corner late
-write_library $::env(VIEWS_EARLY_OUTPUT) ${design}_${corner}_early early
+# Libraries are named as their files (kiewa_mqd_ss, kiewa_mqd_shift_ss_early)
+write_library $::env(VIEWS_OUTPUT) [file rootname [file tail $::env(VIEWS_OUTPUT)]] late
+write_library $::env(VIEWS_EARLY_OUTPUT) [file rootname [file tail $::env(VIEWS_EARLY_OUTPUT)]] early
 
 puts "views: [dict size $arcs] ports with arcs, [dict size $excepted] left to their exceptions\
-  ([join [dict keys $excepted] {, }]), [llength $constant] held constant ([join $constant {, }])"
+  ([join [dict keys $excepted] {, }]), [llength $constant] held constant ([join $constant {, }]),\
+  [llength $clocked_apart] with arcs to more than one clock ([join $clocked_apart {, }])"

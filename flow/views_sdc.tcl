@@ -140,7 +140,8 @@ set dropped [dict create]
 foreach line [split $text "\n"] {
   append command $line "\n"
   if {[string index $line end] eq "\\"} continue
-  set word [lindex [split [string trimleft $command]] 0]
+  # A long command is continued over lines, with a backslash after its name
+  regexp {^\s*([^\s\\]*)} $command -> word
   if {$word in $left_out} {
     dict incr dropped $word
   } elseif {![string match #* $word] && [string trim $command] ne ""} {

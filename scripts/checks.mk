@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Layout checks of skew, outline, SLVT share and trunks
+# checks.mk  Layout checks of skew, outline, SLVT, trunks, scan_en
 # ----------------------------------------------------------------------------
 
 CHECK_DIR        := $(FLOW_ROOT)/build/checks
@@ -15,6 +15,9 @@ OUTLINE_NETLIST  ?= $(FLOW_RESULTS)/1_synth.odb
 SLVT_DB          ?= $(SIGNOFF_RESULTS)/6_final.odb
 TRUNK_DB         ?= $(SIGNOFF_RESULTS)/6_final.odb
 TRUNK_REPORT     ?= $(CHECK_DIR)/kiewa_mqd_trunk.rpt
+SCAN_ENABLE_DB   ?= $(SIGNOFF_RESULTS)/6_final.odb
+SCAN_ENABLE_SPEF ?= $(SCAN_ENABLE_DB:.odb=.spef)
+SCAN_ENABLE_SDC  ?= $(FLOW_ROOT)/constraints/kiewa_mqd_shift.sdc
 
 # The bad cases are DEFs that are read with the kit's LEFs at run time
 CHECK_CASES      := $(FLOW_ROOT)/tests/cases
@@ -50,7 +53,8 @@ check_unreadable = status=0; $(call check_run,$(1),$(2),$(3)) || status=$$?; \
   echo "$(strip $(3)) stopped on unreadable input $(1), as it must"
 
 .PHONY: layout-checks layout-checks-bad check-skew check-skew-bad check-outline check-outline-bad \
-        check-slvt check-slvt-bad trunk-report trunk-report-bad
+        check-slvt check-slvt-bad trunk-report trunk-report-bad \
+        check-scan-enable check-scan-enable-bad check-scan-enable-placed
 
 layout-checks: check-skew check-outline check-slvt trunk-report
 
@@ -133,3 +137,30 @@ trunk-report-bad:
 	@$(call check_run,trunk_good,CHECK_DB=$(CHECK_CASES)/trunk_report_good/kiewa_trunk.def \
 	  CHECK_LEFS="$(CHECK_CASE_LEFS)" TRUNK_CLOCKS=clk_core TRUNK_REPORT=$(CHECK_DIR)/trunk_good.rpt, \
 	  trunk_report.tcl) || { echo "trunk_report.tcl failed on the good variant of its bad case"; exit 1; }
+
+# ============================================================================
+# scan_en in mode shift, one session a corner
+# ============================================================================
+
+check-scan-enable:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	  $(call check_run,scan_enable_$$corner,CHECK_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	    SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_CORNER=$$corner \
+	    SCAN_ENABLE_REPORT=$(CHECK_DIR)/kiewa_mqd_scan_enable_$$corner.rpt,check_scan_enable.tcl) || status=1; \
+	done; \
+	exit $$status
+
+# The shift SDC with scan_en held high, as it stood before, on the same
+# database at SS
+check-scan-enable-bad:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_bad,scan_enable_bad,CHECK_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	  SCAN_ENABLE_SDC=$(CHECK_CASES)/check_scan_enable_bad/shift_held.sdc SCAN_ENABLE_CORNER=SS \
+	  SCAN_ENABLE_REPORT=$(CHECK_DIR)/kiewa_mqd_scan_enable_bad.rpt,check_scan_enable.tcl,pins setup hold)
+
+# Both on the placed database, with placement estimates
+check-scan-enable-placed: place
+	@$(MAKE) --no-print-directory check-scan-enable check-scan-enable-bad \
+	  SCAN_ENABLE_DB=$(PLACED_ODB) SCAN_ENABLE_SPEF=
