@@ -53,12 +53,15 @@ set scan_enable_hclk [at_mean_arrival [get_name [kiewa_clock hclk]]]
 set_input_delay {*}$scan_enable_hclk -max $shift_budget -add_delay [kiewa_ports scan_en]
 set_input_delay {*}$scan_enable_hclk -min 0.0           -add_delay [kiewa_ports scan_en]
 
-# Each register checks scan_en against the budget of its own clock only. The
-# other clock's budget would fall under the 1,241.2 ps crossing bound below,
-# which a 3,000 ps input delay cannot meet.
-set_false_path -from [kiewa_clock clk_core] -through [kiewa_ports scan_en] -to [kiewa_clock hclk]
-# As above, the hclk budget is not checked at clk_core registers
-set_false_path -from [kiewa_clock hclk] -through [kiewa_ports scan_en] -to [kiewa_clock clk_core]
+# Each register meets scan_en within the budget of its own clock. From the
+# other clock's budget the path is a crossing, which the 1,241.2 ps bound
+# below would fail with the 3,000 ps input delay, so it is bounded by the
+# shift period instead.
+set_max_delay -ignore_clock_latency $shift_period -from [kiewa_clock clk_core] \
+  -through [kiewa_ports scan_en] -to [kiewa_clock hclk]
+# As above, from the hclk budget to the clk_core registers
+set_max_delay -ignore_clock_latency $shift_period -from [kiewa_clock hclk] \
+  -through [kiewa_ports scan_en] -to [kiewa_clock clk_core]
 
 # ============================================================================
 # Resets and crossings

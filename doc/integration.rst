@@ -360,9 +360,9 @@ and the test enable of every clock gate. In mode ``func`` it must be held
 low. In mode ``shift`` it switches between shift and capture on every
 pattern, so it is timed at the 10 ns period to every SE pin, with a budget
 of 3,000 ps from the mean arrival of each clock. Each SE pin is checked for
-setup and hold against its own clock only, as given in the following table.
-The paths from one clock's budget to the other clock's registers are false
-paths, and every hold check stays.
+setup and hold against its own clock, as given in the following table. The
+paths from one clock's budget to the other clock's registers are crossings,
+bounded by the shift period (10 ns), and every hold check stays.
 
 ==========  ===================================  ==========  ==========
 Clock       SE pins checked                      Max (ps)    Min (ps)
