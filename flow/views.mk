@@ -176,16 +176,21 @@ views-lef: views-inputs
 # One session per mode and corner, each writing the latest and the earliest
 # model. With several corners in one session the model takes the slow
 # corner's clock to output at every corner.
+# The three corners of a mode run side by side, each in its own session
 views-lib: views-kit
 	@set -e; rm -f $(VIEWS_LIB_OUT); \
 	$(call views_need,$(sort $(VIEWS_LIBS_ss) $(VIEWS_LIBS_tt) $(VIEWS_LIBS_ff))); \
-	$(foreach mode,$(VIEWS_LIB_MODES),$(foreach corner,$(VIEWS_CORNERS), \
-	  VIEWS_LIBERTY="$(VIEWS_LIBS_$(corner))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
-	  VIEWS_MODE_SDC=$(FLOW_ROOT)/constraints/kiewa_mqd_$(mode).sdc VIEWS_CORNER=$(corner) \
-	  VIEWS_OUTPUT=$(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner)).lib \
-	  VIEWS_EARLY_OUTPUT=$(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner))_early.lib \
-	    $(call views_openroad,views_liberty.tcl,lib_$(mode)_$(corner)); \
-	  grep '^views:' $(VIEWS_WORK)/lib_$(mode)_$(corner).log;)) \
+	$(foreach mode,$(VIEWS_LIB_MODES), \
+	  sessions=""; \
+	  $(foreach corner,$(VIEWS_CORNERS), \
+	    ( VIEWS_LIBERTY="$(VIEWS_LIBS_$(corner))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	      VIEWS_MODE_SDC=$(FLOW_ROOT)/constraints/kiewa_mqd_$(mode).sdc VIEWS_CORNER=$(corner) \
+	      VIEWS_OUTPUT=$(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner)).lib \
+	      VIEWS_EARLY_OUTPUT=$(VIEWS_DIR)/$(call views_lib_name,$(mode),$(corner))_early.lib \
+	        $(call views_openroad,views_liberty.tcl,lib_$(mode)_$(corner)) ) & sessions="$$sessions $$!";) \
+	  failed=0; for session in $$sessions; do wait $$session || failed=1; done; \
+	  if [ $$failed -ne 0 ]; then echo "views: a Liberty session of mode $(mode) failed"; exit 1; fi; \
+	  $(foreach corner,$(VIEWS_CORNERS),grep '^views:' $(VIEWS_WORK)/lib_$(mode)_$(corner).log;)) \
 	$(call views_check,lib,$(VIEWS_LIB_OUT))
 
 # The models of each mode at SS and FF against the block's own timing, and
