@@ -55,6 +55,7 @@ do-5_2_route_trunk:
 	$(call trunk_route_run,pass1,5_2_route_trunk)
 	rm -f $(RESULTS_DIR)/5_2_route_trunk.strays
 	for pass in $$(seq 1 $(TRUNK_REROUTE_PASSES)); do \
+	  export TRUNK_REROUTE_PASS=$$pass; \
 	  $(call trunk_route_run,reroute,5_2_route_trunk_reroute$$pass) || exit 1; \
 	  test -s $(RESULTS_DIR)/5_2_route_trunk.strays || { echo "reroute pass $$pass wrote no count"; exit 1; }; \
 	  if [ "$$(cat $(RESULTS_DIR)/5_2_route_trunk.strays)" = 0 ]; then break; fi; \

@@ -135,17 +135,18 @@ proc close_outside {block open_boxes layers {region {}}} {
 }
 
 # Wiring of a net below M6 (M1 to M5, V1 to V5) that lies beyond 2 um of
-# every pin of the net, as the trunk report counts it; the router's patches
-# are left out, since the path iterator does not return them
-proc stray_shapes {net} {
+# every pin of the net, as the trunk report counts it, as boxes with their
+# layer (a via gives its bottom and top layer); the router's patches are left
+# out, since the path iterator does not return them
+proc stray_boxes {net} {
   global dbu
   set boxes [pin_boxes [list $net] [expr {round(2.0 * $dbu)}]]
-  set count 0
+  set strays {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   if {[$net getWire] eq "NULL"} {
-    return 0
+    return {}
   }
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
@@ -159,9 +160,11 @@ proc stray_shapes {net} {
         if {[[$via getBottomLayer] getRoutingLevel] > 5} continue
         set point [odb::dbWirePathShape_point_get $path_shape]
         set x0 [$point getX]; set y0 [$point getY]; set x1 $x0; set y1 $y0
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
       } else {
         if {[[$shape getTechLayer] getRoutingLevel] > 5} continue
         set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+        set layers [list [[$shape getTechLayer] getName]]
       }
       set inside 0
       foreach box $boxes {
@@ -172,11 +175,69 @@ proc stray_shapes {net} {
         }
       }
       if {!$inside} {
-        incr count
+        lappend strays [list $layers $x0 $y0 $x1 $y1]
       }
     }
   }
-  return $count
+  return $strays
+}
+
+proc stray_shapes {net} {
+  return [llength [stray_boxes $net]]
+}
+
+# Trunks that keep wiring on a layer within margin of a stray box of the
+# nets given. A reroute pass opens the layers round that wiring, and in run
+# 23 such openings round the M3 wiring of three neighbours formed a run along
+# which three passes routed clknet_leaf_480_clk_core on M3 again, between two
+# clock gate pins 2.2 um apart. Routed again together, the neighbours leave
+# no opening there.
+proc stray_neighbours {trunks strays margin} {
+  set boxes {}
+  foreach net $strays {
+    lappend boxes {*}[stray_boxes $net]
+  }
+  set neighbours {}
+  foreach net $trunks {
+    if {$net in $strays || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set near 0
+    $paths begin [$net getWire]
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set box [$via getBBox]
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set x0 [expr {[$point getX] + [$box xMin]}]; set y0 [expr {[$point getY] + [$box yMin]}]
+          set x1 [expr {[$point getX] + [$box xMax]}]; set y1 [expr {[$point getY] + [$box yMax]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach stray $boxes {
+          lassign $stray stray_layers sx0 sy0 sx1 sy1
+          if {$x0 - $margin > $sx1 || $x1 + $margin < $sx0 || $y0 - $margin > $sy1 || $y1 + $margin < $sy0} continue
+          foreach layer_name $layers {
+            if {$layer_name in $stray_layers} {
+              set near 1
+            }
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend neighbours $net
+    }
+  }
+  return $neighbours
 }
 
 # Guides of a net lifted to M6 and M7: every guide box of one global-route
