@@ -215,7 +215,13 @@ its first call in a session (run 19). In a reroute pass the layers
 of ``TRUNK_REROUTE_LAYERS`` (M2 to M5) are open only round the pins of
 those trunks (``TRUNK_PIN_WINDOW``) and round the wiring on each layer, and
 the vias landing on it, that the other trunks keep, each widened by 0.1 um
-and rounded out to the grid, each over the whole die. Up to run 20, M2 to
+and rounded out to the grid, each over the whole die. From the second pass
+on, the trunks whose kept wiring lies on the layer of a stray shape and
+within 0.37 um of it (the margin and the grid) are routed again with the
+stray trunk, so that no opening round their wiring runs along it. In run
+23, passes 2 and 3 routed ``clknet_leaf_480_clk_core`` along such openings
+round four neighbours' M3 wiring again, on M3 between two clock gate pins
+2.2 um apart, before this was done. Up to run 20, M2 to
 M4 were closed so only within 2 um of the guides of the trunks routed
 again, and the router ripped up trunks that the pass had not named and
 routed them again on M2 and M4 outside those regions (run 20). A pass ends the loop
@@ -373,3 +379,27 @@ Make target             Case                    Contents
 ``trunk-report-bad`` also runs the report on ``trunk_report_good``, the same
 DEF with that branch on M7, which must pass. ``check-outline-bad`` needs the
 synthesized netlist of the flow.
+
+7 Scan enable timing
+====================
+
+In mode ``shift`` the constraints leave ``scan_en`` free with a budget of
+3,000 ps from the mean arrival of each clock (Kiewa-MQD integration notes,
+section 7). ``make check-scan-enable`` times it with ``check_scan_enable.tcl``
+in one OpenROAD session a corner, at SS and at FF, on the routed database
+and its parasitics, with the shift constraints and the grade. It reports
+the count of SE pins (scan flops and clock gates), the count with a setup
+and a hold check from ``scan_en`` against the clock at their own clock pin,
+the worst setup and hold slack of each clock with its pin, and the worst
+slew at an SE pin. It fails when an SE pin has no such check, when a slack
+is negative, when a slew exceeds 160 ps, or when an input cannot be read.
+The spare cells, whose SE pins are tied, are left out by name. The report
+is written to ``build/checks/kiewa_mqd_scan_enable_SS.rpt`` and ``_FF.rpt``.
+
+The variables are ``SCAN_ENABLE_DB`` (the final database), ``SCAN_ENABLE_SPEF``
+(its parasitics; empty for placement estimates with ideal clocks) and
+``SCAN_ENABLE_SDC`` (the shift constraints). ``make check-scan-enable-bad``
+runs it with ``tests/cases/check_scan_enable_bad/shift_held.sdc``, the shift
+constraints with ``scan_en`` held at 1, which must fail on the pins, setup
+and hold items. CI runs both on the placed database
+(``check-scan-enable-placed``), and ``make own-checks`` on the final one.

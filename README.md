@@ -81,11 +81,13 @@ The test command, run by CI, is
 
 It runs `signoff run signoff/kiewa_mqd.toml --only lock,design,bench,mutants,coverage`,
 the project's own unit benches (quote store, parser, sequence tracker,
-crossing, reference model), the four-state reset simulation and its bad
-case, the trunk report's bad case, the flow through placement, which stops
-on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro, an unconnected supply or a wrong spare count, `signoff run --early`
-on the placed database, and the floorplan check, which must also fail on
+crossing, output buffer at both lane counts, reference model), the
+four-state reset simulation and its bad case, the trunk report's bad case,
+the flow through placement, which stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro, an unconnected supply or
+a wrong spare count, the `scan_en` timing check of mode `shift` on the
+placed database and its bad case, `signoff run --early` on the placed
+database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
@@ -98,8 +100,8 @@ Other targets:
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
 | `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 21 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv` and copies the LEF and Liberty files just built to `views/` before sign-off (`make views-commit`), so that both can be committed; without it sign-off holds the committed views to the built ones. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
 | `make eco` | Timing ECO on the routed database with the sign-off command's parasitics of it, written as flow variant `eco`; it swaps and then resizes the drivers of slew misses, and mends setup and hold (Kiewa-MQD timing ECO) |
-| `make own-checks` | Skew, outline, SLVT share, trunk report, scan-shift and four-state simulations, with their bad cases |
-| `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
+| `make own-checks` | Skew, outline, SLVT share, trunk report, `scan_en` to SE timing in mode `shift`, scan-shift and four-state simulations, with their bad cases |
+| `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty of modes `func` and `shift` at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
 | `make place-report` | Placed timing by unit, congestion and pictures |
 | `make routed-image` | Picture of the signed-off routed database (the one above) into `build/flow/reports`. Give it the run's `FLOW_THREADS`: the thread count is part of every stage's key, and another count starts the flow again from synthesis |
 | `make model` | Murphi models, outside CI |
