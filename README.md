@@ -216,10 +216,31 @@ same trunk exceptions.
   to the sign bit wherever the result is used), and the table-sweep term of
   the core-ready flag (the table sweep ends one cycle before the flag is
   read).
-- The first-cycle AHB accesses are part of the `hclk_reset` run, since the
-  sign-off bench allows at most 12 runs. Their bad input, the RTL before the
-  DR-19 fix, is recorded in Kiewa-MQD scan and reset simulations and is not
-  a case that CI runs.
+- With `hclk` stopped across a core reset and its sweep, a core read
+  presented at the first `hclk` edge after it starts again can end with
+  ERROR, since its request is raised before the core's reset flag arrives;
+  a write is held and performed. The integration notes (section 6.2)
+  therefore require `hclk` to run from the assertion of `rst_core_n` to the
+  end of the sweep. The power-up order with `hclk` idle and `hresetn`
+  released 1 to 7 edges after `hclk` starts passed 14 of 14 trials on a
+  unit-level bench before and after the crossing fix, and depends on the
+  power-up state of the `hclk` reset synchronizer, which is not proven for
+  every state. If `clk_core` stops while the crossing's reset handshake is
+  pending, a core access now waits until it runs again.
+- While the output FIFO is nearly empty, a word that is placed in it (the
+  choice is made before `out_tready` is known) leaves two cycles later than
+  through the bypass, 13 cycles against 11. Counting every cycle with
+  `out_tvalid` low while such a word is inside, the unit bench of the output
+  buffer sees 2, 70 and 224 such cycles at input gap rates of 0.5, 0.2 and
+  0.05; it counts only words taken two or more edges earlier, and those see
+  none. The top-level drain case checks latency only, and `LANES` = 3 is
+  tested by the unit bench alone.
+- The drain case and the first-access cases are part of the `backpressure`
+  and `core_reset` runs, and the first-cycle AHB accesses part of the
+  `hclk_reset` run, since the sign-off bench allows at most 12 runs. Their
+  bad inputs, the RTL before the DR-19 fix and before the output buffer and
+  crossing fixes, are recorded in Kiewa-MQD scan and reset simulations and
+  are not cases that CI runs.
 - Some behaviour cannot be reached from the ports by the testbench: SEC-DED
   correction and its counters, and whether the DR-04 logon races land in
   the buffered-update window. The quote store's unit bench corrects
