@@ -85,6 +85,29 @@ to     = ["u_ahb_slave.*", "u_ahb_cdc.request"]
 modes  = ["func"]
 reason = "asserted asynchronously and released synchronously to hclk by the system; clears the AHB slave's bus state and the crossing's request directly (section 7.2)"
 
+# The same resets in mode shift, where scan_en is free and every path of
+# the functional mode is timed as well
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.meta_n"]
+modes  = ["shift"]
+reason = "asserted asynchronously, released through the clk_core synchronizer (section 7.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_hclk_reset_sync.meta_n"]
+modes  = ["shift"]
+reason = "asserted asynchronously, released through the hclk synchronizer (section 7.2)"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.*", "u_ahb_cdc.request"]
+modes  = ["shift"]
+reason = "asserted asynchronously and released synchronously to hclk by the system; clears the AHB slave's bus state and the crossing's request directly (section 7.2)"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_cdc.request", "u_ahb_cdc.acknowledge", "u_ahb_cdc.ready",
