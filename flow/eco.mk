@@ -21,6 +21,12 @@ ECO_SLEW_VT        ?= 1
 # over the limit.
 ECO_SLEW_RESIZE    ?= 1
 
+# Output ports still over the slew limit less the margin get a buffer
+# halfway along the wire from their driver (1), or not (0). On: run 23 left
+# scan_out[6] at 259 ps at SS, driven by a BUFx16f 193 um up the west edge.
+ECO_SLEW_PORTS     ?= 1
+ECO_SLEW_PORT_CELL ?= BUFx16f_ASAP7_75t_L
+
 # repair_design on placement estimates (1) or not (0). Off: its 2 buffers on
 # run 10's slew nets left 19 router violations on those nets.
 ECO_REPAIR_DESIGN  ?= 0
@@ -63,7 +69,8 @@ ECO_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT)
                 ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
                 ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
                 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-                ECO_SLEW_VT=$(ECO_SLEW_VT) ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
+                ECO_SLEW_VT=$(ECO_SLEW_VT) ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+                ECO_SLEW_PORTS=$(ECO_SLEW_PORTS) ECO_SLEW_PORT_CELL=$(ECO_SLEW_PORT_CELL)
 ECO_ORFS     := timeout --kill-after=60 $(ECO_TIME_LIMIT) $(FLOW_ORFS) $(ECO_SETTINGS)
 
 # ============================================================================

@@ -232,6 +232,46 @@ proc eco_slew_drivers {margin rounds} {
   utl::info FLW 986 "Slew: [dict size $resized] drivers resized up"
 }
 
+# Output ports over the slew limit less the ECO's margin, which the driver
+# resizing leaves to their budget: a buffer halfway between the driver and
+# the port takes the port as its only load
+proc eco_slew_ports {margin cell} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 1000 -digits 4
+  set report [sta::redirect_string_end]
+  set parsed 0
+  set split 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} \
+            $line -> pin_name limit slew slack]} continue
+    incr parsed
+    if {$slew <= $limit * (1.0 - $margin / 100.0)} continue
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 987 "Output $pin_name over the slew limit has no driver"
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {($driver_x + ([$box xMin] + [$box xMax]) / 2) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + ([$box yMin] + [$box yMax]) / 2) / 2}]]
+    insert_buffer -load_pins [get_ports $pin_name] -location [list $x $y] -buffer_cell $cell \
+      -buffer_name eco_slew_port
+    puts "  $pin_name: [format %.1f $slew] ps, driven by [[$driver getInst] getName], $cell at ($x, $y)"
+    incr split
+  }
+  if {$parsed == 0 && [regexp {VIOLATED|MET} $report]} {
+    utl::error FLW 987 "The slew report could not be read"
+  }
+  utl::info FLW 978 "Slew: $split output ports given a buffer halfway from their driver"
+}
+
 # Drivers of pins over the slew limit less the ECO's margin swapped to a
 # faster threshold voltage of the same cell (R to L to SL), which keeps
 # the cell's layout and pins, so that the net keeps its wires and its
@@ -395,6 +435,9 @@ if {$::env(ECO_SLEW_VT)} {
 if {$::env(ECO_SLEW_RESIZE)} {
   eco_slew_drivers $::env(ECO_SLEW_MARGIN) 3
   eco_figures "After the slew resizing, $parasitics"
+}
+if {$::env(ECO_SLEW_PORTS)} {
+  eco_slew_ports $::env(ECO_SLEW_MARGIN) $::env(ECO_SLEW_PORT_CELL)
 }
 
 log_cmd global_route -start_incremental
