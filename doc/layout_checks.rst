@@ -219,9 +219,11 @@ and rounded out to the grid, each over the whole die. From the second pass
 on, the trunks whose kept wiring lies on the layer of a stray shape and
 within 0.37 um of it (the margin and the grid) are routed again with the
 stray trunk, so that no opening round their wiring runs along it. In run
-23, passes 2 and 3 routed ``clknet_leaf_480_clk_core`` along such openings
-round four neighbours' M3 wiring again, on M3 between two clock gate pins
-2.2 um apart, before this was done. Up to run 20, M2 to
+23 this did not clear ``clknet_leaf_480_clk_core``, routed on M3 between two
+clock gate pins 2.2 um apart. The openings round four neighbours' M3
+wiring ran along that track in passes 2 and 3, and once the neighbours
+were routed with it, their own pin windows did, so the trunk report finds
+that one exception (Kiewa-MQD run log, run 23). Up to run 20, M2 to
 M4 were closed so only within 2 um of the guides of the trunks routed
 again, and the router ripped up trunks that the pass had not named and
 routed them again on M2 and M4 outside those regions (run 20). A pass ends the loop

@@ -188,10 +188,11 @@ proc stray_shapes {net} {
 
 # Trunks that keep wiring on a layer within margin of a stray box of the
 # nets given. A reroute pass opens the layers round that wiring, and in run
-# 23 such openings round the M3 wiring of three neighbours formed a run along
+# 23 such openings round the M3 wiring of four neighbours formed a run along
 # which three passes routed clknet_leaf_480_clk_core on M3 again, between two
-# clock gate pins 2.2 um apart. Routed again together, the neighbours leave
-# no opening there.
+# clock gate pins 2.2 um apart. Routed again together with it in run 23, the
+# neighbours' own pin windows opened the same track, and the net kept the
+# same wire.
 proc stray_neighbours {trunks strays margin} {
   set boxes {}
   foreach net $strays {

@@ -38,6 +38,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 21     eddf0f6   Route onward, SIGNOFF PASS    +1.7    0.0     +6.5     0         0       11,748
 21a    eddf0f6+  Trunk steps, DEF in order     .       .       .        0         0       .
 22     6fc2d40   Route, ECO, DEF in order      +2.2    0.0     +6.1     0         0       .
+23     b6f974e   New RTL, empty folder, FAIL   +6.6    0.0     +3.9     0         0       12,208
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -154,3 +155,9 @@ in the block's order, on a copy of run 21's build folder. Its figures are
 the ECO's own after its extraction, not sign-off's. The ECO routed in one
 run with no DRT-1231, and no views or sign-off were run on it (record: run
 22, route and timing ECO, DEF in block order).
+Run 23 is the layout of the RTL of 59ef524 (output buffer and crossing
+repairs) from an empty build folder, to sign-off at f59845e, whose flow
+inputs equal b6f974e's. Its figures are sign-off's. Sign-off failed on the
+rtl, crossings (mode shift) and electrical (``scan_out[6]`` slew) checks,
+and the trunk report found 1 exception (record: run 23, output buffer,
+crossing and scan_en repairs).

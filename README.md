@@ -9,45 +9,50 @@ grade, with 13 SRAM macros, at 805.66 MHz. The RTL synthesizes to about
 61,000 cells; the routed block holds about 81,500 with its clock tree,
 repair buffers and 901 spare cells.
 
-![Routed kiewa_mqd, run 21](runs/r21_routed.png)
+![Routed kiewa_mqd, run 23](runs/r23_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. Run 21 is `make signoff` in a clean checkout of commit eddf0f6.
-Its stages up to the global route were reused by their content keys from
-run 20, which had run every stage from an empty build folder, and the
-route stage with its trunk pass and reroute pass, the final stage, the
-timing ECO, the views and the sign-off ran again. **The sign-off command
-gave SIGNOFF PASS** with 29 checks passed, setup, hold and slew met at
-every corner, and every own check passed, the trunk report with no
-exception on the routed block, so `make signoff` ended with status 0 and
-`signoff/pending` holds no open item (record: run 21). The design is
-signed off against the whole specification at run 21.
+`runs/`. Run 23 is the layout of the RTL of commit 59ef524, which mends the
+output buffer's drain after a stall and the first core access after a core
+reset that fell in an `hclk` reset, from an empty build folder with the
+shift constraints that time `scan_en`. Its `make signoff` ran at f59845e,
+whose flow inputs equal b6f974e's. **The sign-off command gave SIGNOFF
+FAIL** with 25 checks passed and three failed: rtl (the final netlist
+against the RTL, cause not found), crossings (the reset crossings were not
+listed for mode `shift`, mended in 0da78b6 and passed by `signoff run
+--only crossings` on run 23's database) and electrical (`scan_out[6]` at
+259 ps). The trunk report found one exception, and every other own check
+passed (record: run 23). **The design is not signed off at HEAD.** The last
+signed-off layout is run 21's, of the RTL before 59ef524 (release 1.2).
+Run 24, the timing ECO with the port buffer of 4bda7ae and sign-off on run
+23's route, was started after this was written.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | eddf0f6, run 21, `signoff` bench `test=workload` |
-| Latency, conflict-free entry | at most 14 cycles | 11 | eddf0f6, run 21, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +1.7 ps (func); shift +899.7 ps | eddf0f6, run 21, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | +6.5 ps at FF, +21.0 ps at SS | eddf0f6, run 21, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | met: worst data slew 149.1 ps at SS, 136.9 at TT, 131.8 at FF | eddf0f6, run 21, `signoff` electrical (run 10: 9 pins over at SS) |
-| Cells | about 61,000 planned (specification, section 11) | 61,024 at synthesis, 81,515 routed (no fill or taps) | eddf0f6, run 21 |
-| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | eddf0f6, run 21, `signoff` goals |
-| Starting utilization | 53% | 52.96% (cells and SRAMs over the fixed core) | eddf0f6, run 21, `make check-outline` |
-| Outline aspect | at most 1.3 | 1.099 | eddf0f6, run 21, `make check-outline` |
-| SLVT share | at most 35% of cells | 4.1% | eddf0f6, run 21, `make check-slvt` |
-| Router violations | 0 | 0 (flow and timing ECO) | eddf0f6, run 21, `signoff` routing |
-| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | eddf0f6, run 21, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 50.1 ps at SS, 30.4 ps at FF, extracted, SRAM clock pins included | eddf0f6, run 21, `make check-skew` |
-| Clock slew, register pins, TT | 60 ps | 56.9 ps | eddf0f6, run 21, `signoff` clocks |
-| Clock trunks on M6 and M7 | no exception | met: 0 exceptions on 1,521 trunk nets (run 20: 5, run 17: 444) | eddf0f6, run 21, `make trunk-report` |
-| Static IR drop | 2.5% per rail | 0.69% VDD, 0.64% VSS | eddf0f6, run 21, `signoff` ir |
-| Power, workload | | 64.2 mW, clock 7.6 mW | eddf0f6, run 21, `signoff` power |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | eddf0f6, run 21, `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.45% lines, 98.25% branches | eddf0f6, run 21, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | eddf0f6, run 21 (runs 17, 18 and 20: SIGNOFF PASS; release 1.0: SIGNOFF FAIL) |
+| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | f59845e, run 23, `signoff` bench `test=workload` |
+| Latency, conflict-free entry | at most 14 cycles | 11 | f59845e, run 23, `signoff` bench |
+| Setup, every mode, SS | WNS 0 | +6.6 ps (func); shift +893.8 ps | f59845e, run 23, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | +3.9 ps at FF, +12.9 ps at SS | f59845e, run 23, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | **missed** on one pin: `scan_out[6]` 259 ps at SS, 252 at TT, 248 at FF (run 21: met, worst 149.1 ps) | f59845e, run 23, `signoff` electrical |
+| Cells | about 61,000 planned (specification, section 11) | 62,362 at synthesis, 84,702 placed | f59845e, run 23 |
+| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | f59845e, run 23, `signoff` goals |
+| Starting utilization | 53% | 53.43% (cells and SRAMs over the fixed core) | f59845e, run 23, `make check-outline` |
+| Outline aspect | at most 1.3 | 1.099 | f59845e, run 23, `make check-outline` |
+| SLVT share | at most 35% of cells | 4.5% | f59845e, run 23, `make check-slvt` |
+| Router violations | 0 | 0 (flow and timing ECO) | f59845e, run 23, `signoff` routing |
+| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | f59845e, run 23, `signoff` drc, lvs |
+| clk_core skew | 80 ps | 57.0 ps at SS, 30.4 ps at FF, extracted, SRAM clock pins included | f59845e, run 23, `make check-skew` |
+| Clock slew, register pins | 60 ps | 54.6 ps | f59845e, run 23, `signoff` clocks |
+| Clock trunks on M6 and M7 | no exception | **missed**: 1 exception on 1,760 trunk nets, an M3 wire of 2.18 um on `clknet_leaf_480_clk_core` (run 21: 0) | f59845e, run 23, `make trunk-report` |
+| `scan_en` to SE, mode `shift` | setup and hold in every mode | all 12,397 SE pins timed on their own clock; setup +2,086.8 ps, hold +80.9 ps at SS and +31.5 ps at FF | f59845e, run 23, `make check-scan-enable` |
+| Static IR drop | 2.5% per rail | 0.87% (6.1 mV) | f59845e, run 23, `signoff` ir |
+| Power, workload | | 64.7 mW, clock 8.0 mW | f59845e, run 23, `signoff` power |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | f59845e, run 23, `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.46% lines, 98.28% branches | f59845e, run 23, `signoff` coverage |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: rtl, crossings, electrical; 25 checks passed | f59845e, run 23 (run 21 and release 1.2: SIGNOFF PASS) |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -91,7 +96,7 @@ database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 16 minutes on a clean clone with an empty HOME (944 s at commit 6fc2d40, beside the release run of version 1.2).
+It took 19 minutes on a clean clone with an empty HOME (1,154 s at commit 871792e, at low priority beside a layout run).
 
 Other targets:
 
@@ -124,6 +129,18 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 - Kiewa-MQD run log
 
 ## Release 1.2
+
+No release follows the output buffer and crossing repairs yet: their layout
+(run 23) did not sign off. Release 1.2 is the last, and it carries the RTL
+faults that those repairs mend (output buffer drain after a stall, first
+core access after a core reset in an `hclk` reset) and no `scan_en` timing
+in a signed-off mode. The views in `views/` are now run 23's, built by its
+`make views` (the LEF, and six Liberty files of each mode, the shift ones
+with `scan_en` arcs); release 1.2's are those of tag v1.2.
+
+No script or patch of an earlier ECO or metal change lies outside the flow:
+the timing ECO (`flow/eco.tcl`, `make eco`) is a stage that runs on each
+new layout, run 23's included.
 
 Version 1.2 is commit 184dcc1 (tag v1.2). At the content of that commit
 `make signoff` (run 21) gave SIGNOFF PASS with 29 checks passed and every
@@ -158,6 +175,19 @@ same trunk exceptions.
 
 ## Open items and known weaknesses
 
+- Run 23 did not sign off (section Targets). Its open items are listed in
+  `signoff/pending`: the rtl check (5 registers reported with another next
+  state and 4,197 unmatched, while equiv and gatesim pass; cause not
+  found), the slew of `scan_out[6]` (the ECO's port buffer of 4bda7ae is
+  not yet run to sign-off) and one trunk exception on
+  `clknet_leaf_480_clk_core`, which three forms of the reroute pass did not
+  clear (record: run 23, section 2). The crossings entries for mode `shift`
+  (0da78b6) passed `signoff run --only crossings` on run 23's database but
+  no full sign-off yet. HEAD's route stage differs from run 23's only in a
+  comment of `flow/trunk_route_procs.tcl`, and its ECO by the port buffer,
+  so `make signoff` at HEAD runs the route stage again.
+- Hold at FF is met by 3.9 ps on run 23 (run 21: 6.5 ps). Flat timing of
+  the gateway top has not been run.
 - Slew at SS exceeded 160 ps on 9 pins on run 10 (worst 171.8 ps), which
   release 1.0 carries. Runs 16 and 17 meet the limit at every corner: the
   second slew repair after global routing left 2 pins over before the ECO,
@@ -174,19 +204,16 @@ same trunk exceptions.
   listed the components by name and so gave a pin access class another
   representative instance; the ECO's router then found none within its
   worker (Kiewa-MQD timing ECO, section 6). Since run 21 the DEF keeps the
-  block's order, and on run 22 the ECO routed in one run without DRT-1231.
-  No views or sign-off were run on run 22, so HEAD's route stage is not
-  the signed-off one (run 21's is that of eddf0f6).
-- Setup at SS is met by 1.7 ps and hold at FF by 6.5 ps (run 21). Flat timing of
-  the gateway top, with the block's netlist and SPEF, has not been run, so
-  how much of the hold margin is left there is not known.
-- The clock trunks meet the rule on run 21 (0 exceptions on 1,521 trunk
-  nets), against 5 on 2 nets in run 20, 444 on 60 in runs 10 to 18 and
+  block's order, and on runs 22 and 23 the ECO routed in one run without
+  DRT-1231.
+- The clock trunks met the rule on run 21 (0 exceptions on 1,521 trunk
+  nets) and miss it by 1 on run 23 (1,760 trunk nets), against 5 on 2 nets
+  in run 20, 444 on 60 in runs 10 to 18 and
   1,806 on 6,652 in run 08. The route stage's trunk pass closes M5 outside
   windows of 0.3 um round the trunk pins, and each reroute pass, in a
   session of its own, closes M2 to M5 over the whole die but round the
   named trunks' pins and the other trunks' wiring (Kiewa-MQD layout checks,
-  section 5.4). Run 21 needed one reroute pass; the bound is four, and a
+  section 5.4). Run 21 needed one reroute pass; run 23 used all four, and a
   route that leaves a stray trunk after four still fails the trunk report.
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
@@ -195,7 +222,7 @@ same trunk exceptions.
   an aim of a few hundred, mostly on the ungated leaves, which lack the
   gate's delay. The tree builder adds 429 dummy loads.
 - The hold repair after the clock tree inserted 7,411 hold buffers in run 10
-  against placement estimates, most of which later stages would not have
+  and 8,308 in run 23 against placement estimates, most of which later stages would not have
   needed (record: run 09, section 2).
 - The flow stages were not run from an empty build folder at the release
   commit of 1.1; they were reused by their content keys from run 13's clean
