@@ -39,6 +39,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 21a    eddf0f6+  Trunk steps, DEF in order     .       .       .        0         0       .
 22     6fc2d40   Route, ECO, DEF in order      +2.2    0.0     +6.1     0         0       .
 23     b6f974e   New RTL, empty folder, FAIL   +6.6    0.0     +3.9     0         0       12,208
+24     4bda7ae   Run 23's route, ECO, FAIL     +6.6    0.0     +3.9     0         0       12,208
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -161,3 +162,8 @@ inputs equal b6f974e's. Its figures are sign-off's. Sign-off failed on the
 rtl, crossings (mode shift) and electrical (``scan_out[6]`` slew) checks,
 and the trunk report found 1 exception (record: run 23, output buffer,
 crossing and scan_en repairs).
+Run 24 is ``make signoff`` at 4bda7ae on run 23's build, with the timing
+ECO again (an output port over the slew limit gets a buffer halfway) and
+the reset crossings listed for mode ``shift``. Sign-off failed on the rtl
+check alone, and the trunk report found the same exception (record: run
+24, timing ECO with the port buffer).

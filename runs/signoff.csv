@@ -1,7 +1,7 @@
 name,figure,value
 kiewa_mqd,bench_latency_cycles,11
 kiewa_mqd,bench_mentries_per_s,1611.3
-kiewa_mqd,cell_area_um2,12207.8
+kiewa_mqd,cell_area_um2,12208.1
 kiewa_mqd,core_area_um2,46938.1
 kiewa_mqd,die_area_um2,47887
 kiewa_mqd,excepted_endpoints,37843
@@ -9,8 +9,8 @@ kiewa_mqd,exceptions,11
 kiewa_mqd,hold_slack_ns,0.003908
 kiewa_mqd,max_delays_ns,11.2412
 kiewa_mqd,period_ns,1.2412
-kiewa_mqd,power_mw,64.6735
-kiewa_mqd,setup_slack_ns,0.006588
+kiewa_mqd,power_mw,64.6734
+kiewa_mqd,setup_slack_ns,0.006587
 kiewa_mqd,synth_cells,62362
 kiewa_mqd,timed_endpoints,65277
-kiewa_mqd,wire_length_um,900595
+kiewa_mqd,wire_length_um,900599

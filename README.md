@@ -27,16 +27,19 @@ listed for mode `shift`, mended in 0da78b6 and passed by `signoff run
 259 ps). The trunk report found one exception, and every other own check
 passed (record: run 23). **The design is not signed off at HEAD.** The last
 signed-off layout is run 21's, of the RTL before 59ef524 (release 1.2).
-Run 24, the timing ECO with the port buffer of 4bda7ae and sign-off on run
-23's route, was started after this was written.
+Run 24 then ran the timing ECO of 4bda7ae, which buffers such a port
+halfway, and sign-off on run 23's route at 4bda7ae: SIGNOFF FAIL with 27
+checks passed, only rtl failing, as on run 23. The slew and crossings
+misses are gone (record: run 24). The table gives run 24's figures where
+its ECO changed them.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | f59845e, run 23, `signoff` bench `test=workload` |
 | Latency, conflict-free entry | at most 14 cycles | 11 | f59845e, run 23, `signoff` bench |
 | Setup, every mode, SS | WNS 0 | +6.6 ps (func); shift +893.8 ps | f59845e, run 23, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | +3.9 ps at FF, +12.9 ps at SS | f59845e, run 23, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | **missed** on one pin: `scan_out[6]` 259 ps at SS, 252 at TT, 248 at FF (run 21: met, worst 149.1 ps) | f59845e, run 23, `signoff` electrical |
+| Hold, every mode, FF and SS | 0 | +3.9 ps at FF, +13.4 ps at SS | 4bda7ae, run 24, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | met on run 24 (run 23: `scan_out[6]` 259 ps at SS, 252 at TT, 248 at FF) | 4bda7ae, run 24, `signoff` electrical |
 | Cells | about 61,000 planned (specification, section 11) | 62,362 at synthesis, 84,702 placed | f59845e, run 23 |
 | Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | f59845e, run 23, `signoff` goals |
 | Starting utilization | 53% | 53.43% (cells and SRAMs over the fixed core) | f59845e, run 23, `make check-outline` |
@@ -52,7 +55,7 @@ Run 24, the timing ECO with the port buffer of 4bda7ae and sign-off on run
 | Power, workload | | 64.7 mW, clock 8.0 mW | f59845e, run 23, `signoff` power |
 | Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | f59845e, run 23, `signoff` mutants |
 | Coverage | 90% of lines and branches | 99.46% lines, 98.28% branches | f59845e, run 23, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: rtl, crossings, electrical; 25 checks passed | f59845e, run 23 (run 21 and release 1.2: SIGNOFF PASS) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: rtl; 27 checks passed (run 23: rtl, crossings, electrical) | 4bda7ae, run 24 (run 21 and release 1.2: SIGNOFF PASS) |
 
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
@@ -134,7 +137,7 @@ No release follows the output buffer and crossing repairs yet: their layout
 (run 23) did not sign off. Release 1.2 is the last, and it carries the RTL
 faults that those repairs mend (output buffer drain after a stall, first
 core access after a core reset in an `hclk` reset) and no `scan_en` timing
-in a signed-off mode. The views in `views/` are now run 23's, built by its
+in a signed-off mode. The views in `views/` are now run 24's, built by its
 `make views` (the LEF, and six Liberty files of each mode, the shift ones
 with `scan_en` arcs); release 1.2's are those of tag v1.2.
 
@@ -175,17 +178,15 @@ same trunk exceptions.
 
 ## Open items and known weaknesses
 
-- Run 23 did not sign off (section Targets). Its open items are listed in
-  `signoff/pending`: the rtl check (5 registers reported with another next
-  state and 4,197 unmatched, while equiv and gatesim pass; cause not
-  found), the slew of `scan_out[6]` (the ECO's port buffer of 4bda7ae is
-  not yet run to sign-off) and one trunk exception on
+- Runs 23 and 24 did not sign off (section Targets). The open items are
+  listed in `signoff/pending`: the rtl check (5 registers reported with
+  another next state and 4,197 unmatched on both runs, while equiv and
+  gatesim pass; cause not found) and one trunk exception on
   `clknet_leaf_480_clk_core`, which three forms of the reroute pass did not
-  clear (record: run 23, section 2). The crossings entries for mode `shift`
-  (0da78b6) passed `signoff run --only crossings` on run 23's database but
-  no full sign-off yet. HEAD's route stage differs from run 23's only in a
-  comment of `flow/trunk_route_procs.tcl`, and its ECO by the port buffer,
-  so `make signoff` at HEAD runs the route stage again.
+  clear (record: run 23, section 2). HEAD's route stage differs from run
+  23's only in a comment of `flow/trunk_route_procs.tcl`, so `make signoff`
+  at HEAD runs the route stage again. The views in `views/` and
+  `runs/signoff.csv` are run 24's.
 - Hold at FF is met by 3.9 ps on run 23 (run 21: 6.5 ps). Flat timing of
   the gateway top has not been run.
 - Slew at SS exceeded 160 ps on 9 pins on run 10 (worst 171.8 ps), which
