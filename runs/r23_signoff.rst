@@ -131,7 +131,7 @@ The sign-off run's failed checks are given below::
 - **electrical.** ``scan_out[6]`` is driven by a BUFx16f at y 195.8 um
   through 193 um of the west edge to its port at y 2.6 um: 259 ps at SS, 252
   at TT and 248 at FF, in both modes. Commit 4bda7ae makes the ECO buffer
-  such a port halfway. It is being run as run 24.
+  such a port halfway, and run 24 met the limit with it (record: run 24).
 - **rtl.** The check lists 5 registers with another next state
   (``entry_accepted``, ``single_error``, ``entry_rejected``,
   ``double_error`` and ``u_counters.increment[0]``) and 4,197 it could not
