@@ -216,14 +216,19 @@ of ``TRUNK_REROUTE_LAYERS`` (M2 to M5) are open only round the pins of
 those trunks (``TRUNK_PIN_WINDOW``) and round the wiring on each layer, and
 the vias landing on it, that the other trunks keep, each widened by 0.1 um
 and rounded out to the grid, each over the whole die. From the second pass
-on, the trunks whose kept wiring lies on the layer of a stray shape and
-within 0.37 um of it (the margin and the grid) are routed again with the
-stray trunk, so that no opening round their wiring runs along it. In run
-23 this did not clear ``clknet_leaf_480_clk_core``, routed on M3 between two
-clock gate pins 2.2 um apart. The openings round four neighbours' M3
-wiring ran along that track in passes 2 and 3, and once the neighbours
-were routed with it, their own pin windows did, so the trunk report finds
-that one exception (Kiewa-MQD run log, run 23). Up to run 20, M2 to
+on, each stray trunk is also closed in round its stray wiring: M2 to M5
+within 0.5 um of each stray shape, on a grid of 9 nm, open only in the
+stray trunks' own pin windows and round the other trunks' wiring widened
+by 0.02 um. The margin of 0.1 um and the 0.27 um grid of the die-wide
+openings leave the tracks beside another trunk's kept wire open, and in
+run 23 ``clknet_leaf_480_clk_core`` took such a track on M3 between two
+clock gate pins 2.2 um apart in passes 2 and 3. Routing the trunks whose
+kept wiring lay within 0.37 um of the stray shape again with it (passes 2
+to 4 of run 23) gave the same wire, since their own pin windows then
+opened the track. On a copy of run 23's trunk database, a pass with the
+closure left no stray trunk and 2 router violations, both M2 spacing
+between a kept trunk wire and the closure's obstructions, which are
+removed before the second pass (Kiewa-MQD run log, run 23). Up to run 20, M2 to
 M4 were closed so only within 2 um of the guides of the trunks routed
 again, and the router ripped up trunks that the pass had not named and
 routed them again on M2 and M4 outside those regions (run 20). A pass ends the loop

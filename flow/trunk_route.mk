@@ -40,8 +40,11 @@ export TRUNK_CLOSED_LAYERS ?= M5
 # closed only round the guides of the trunks named, three passes left 2
 # trunks that the router had ripped up and routed again on M2 and M4
 # elsewhere (29, 2, 1 and 2 trunks); a fourth pass with every layer closed
-# over the die left none (trial 20a). The bound is 4 passes, each about
-# 10 minutes, run only while a stray trunk is left.
+# over the die left none (trial 20a). From the second pass on, M2 to M5 are
+# also closed within 0.5 um of each stray shape on a 9 nm grid, since in run
+# 23 one trunk kept an M3 wire on a track beside another trunk's wiring that
+# the die-wide openings leave open. The bound is 4 passes, each about 10 to
+# 18 minutes, run only while a stray trunk is left.
 export TRUNK_REROUTE_PASSES ?= 4
 export TRUNK_REROUTE_LAYERS ?= M2 M3 M4 M5
 

@@ -56,12 +56,12 @@ proc pin_boxes {nets reach} {
 }
 
 # Obstructions on the given layers outside the open boxes, each box rounded
-# out to the 0.27 um grid: rows of grid cells, a closed run that goes on in
-# the next row extended. The whole die is closed, or the region given (a box
-# in database units, rounded out to the grid).
-proc close_outside {block open_boxes layers {region {}}} {
+# out to a grid of 0.27 um or the one given: rows of grid cells, a closed run
+# that goes on in the next row extended. The whole die is closed, or the
+# region given (a box in database units, rounded out to the grid).
+proc close_outside {block open_boxes layers {region {}} {grid 0.27}} {
   global dbu die
-  set step [expr {round(0.27 * $dbu)}]
+  set step [expr {round($grid * $dbu)}]
   set columns [expr {([$die dx] + $step - 1) / $step}]
   set rows [expr {([$die dy] + $step - 1) / $step}]
   set c0 0
@@ -186,59 +186,71 @@ proc stray_shapes {net} {
   return [llength [stray_boxes $net]]
 }
 
-# Trunks that keep wiring on a layer within margin of a stray box of the
-# nets given. A reroute pass opens the layers round that wiring, and in run
-# 23 such openings round the M3 wiring of four neighbours formed a run along
-# which three passes routed clknet_leaf_480_clk_core on M3 again, between two
-# clock gate pins 2.2 um apart. Routed again together with it in run 23, the
-# neighbours' own pin windows opened the same track, and the net kept the
-# same wire.
-proc stray_neighbours {trunks strays margin} {
-  set boxes {}
+# Closure round the stray wiring of nets that a pass left stray: M2 to M5
+# within 0.5 um of each stray box, on a 9 nm grid, open only in the nets' own
+# pin windows and round the other trunks' wiring widened by 0.02 um. The
+# 0.1 um margin of reroute_obstructions leaves the tracks beside a kept wire
+# open, and in run 23 clknet_leaf_480_clk_core ran on such a track.
+proc stray_closure {block trunks strays window_reach} {
+  global dbu reroute_layers
+  set reach [expr {round(0.5 * $dbu)}]
+  set margin [expr {round(0.02 * $dbu)}]
+  set obstructions {}
   foreach net $strays {
-    lappend boxes {*}[stray_boxes $net]
-  }
-  set neighbours {}
-  foreach net $trunks {
-    if {$net in $strays || [$net getWire] eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set near 0
-    $paths begin [$net getWire]
-    while {!$near && [$paths getNextPath $path]} {
-      while {!$near && [$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set box [$via getBBox]
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set x0 [expr {[$point getX] + [$box xMin]}]; set y0 [expr {[$point getY] + [$box yMin]}]
-          set x1 [expr {[$point getX] + [$box xMax]}]; set y1 [expr {[$point getY] + [$box yMax]}]
-          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-          set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
-          set layers [list [[$shape getTechLayer] getName]]
-        }
-        foreach stray $boxes {
-          lassign $stray stray_layers sx0 sy0 sx1 sy1
-          if {$x0 - $margin > $sx1 || $x1 + $margin < $sx0 || $y0 - $margin > $sy1 || $y1 + $margin < $sy0} continue
-          foreach layer_name $layers {
-            if {$layer_name in $stray_layers} {
-              set near 1
+    foreach stray [stray_boxes $net] {
+      lassign $stray layers sx0 sy0 sx1 sy1
+      set rx0 [expr {$sx0 - $reach}]; set ry0 [expr {$sy0 - $reach}]
+      set rx1 [expr {$sx1 + $reach}]; set ry1 [expr {$sy1 + $reach}]
+      set windows {}
+      foreach box [pin_boxes $strays $window_reach] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 > $rx1 || $x1 < $rx0 || $y0 > $ry1 || $y1 < $ry0} continue
+        lappend windows $box
+      }
+      set kept [dict create]
+      foreach layer_name $reroute_layers {
+        dict set kept $layer_name {}
+      }
+      foreach other $trunks {
+        if {$other in $strays || [$other getWire] eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin [$other getWire]
+        while {[$paths getNextPath $path]} {
+          while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+              set via [$shape getTechVia]
+              if {$via eq "NULL"} {
+                set via [$shape getVia]
+              }
+              set box [$via getBBox]
+              set point [odb::dbWirePathShape_point_get $path_shape]
+              set x0 [expr {[$point getX] + [$box xMin] - $margin}]; set y0 [expr {[$point getY] + [$box yMin] - $margin}]
+              set x1 [expr {[$point getX] + [$box xMax] + $margin}]; set y1 [expr {[$point getY] + [$box yMax] + $margin}]
+              set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+              set x0 [expr {[$shape xMin] - $margin}]; set y0 [expr {[$shape yMin] - $margin}]
+              set x1 [expr {[$shape xMax] + $margin}]; set y1 [expr {[$shape yMax] + $margin}]
+              set names [list [[$shape getTechLayer] getName]]
+            }
+            if {$x0 > $rx1 || $x1 < $rx0 || $y0 > $ry1 || $y1 < $ry0} continue
+            foreach layer_name $names {
+              if {[dict exists $kept $layer_name]} {
+                dict lappend kept $layer_name [list $x0 $y0 $x1 $y1]
+              }
             }
           }
         }
       }
-    }
-    if {$near} {
-      lappend neighbours $net
+      foreach layer_name $reroute_layers {
+        lappend obstructions {*}[close_outside $block [concat $windows [dict get $kept $layer_name]] \
+                                   [list $layer_name] [list $rx0 $ry0 $rx1 $ry1] 0.009]
+      }
     }
   }
-  return $neighbours
+  return $obstructions
 }
 
 # Guides of a net lifted to M6 and M7: every guide box of one global-route

@@ -77,17 +77,6 @@ foreach net [$block getNets] {
   lappend others $net
 }
 
-# From the second pass on, a stray trunk is routed again with the trunks
-# whose kept wiring would open the layers along its stray wiring: within the
-# openings' margin of 0.1 um and the 0.27 um grid they are rounded to
-if {$::env(TRUNK_REROUTE_PASS) > 1} {
-  set neighbours [stray_neighbours $trunks $strays [expr {round(0.37 * $dbu)}]]
-  foreach net $neighbours {
-    puts "Reroute pass: [$net getName] routed again as a neighbour of a stray trunk"
-  }
-  lappend strays {*}$neighbours
-}
-
 foreach net $strays {
   if {[llength [$net getGuides]] == 0} {
     error "[$net getName] has no guides left for its reroute"
@@ -95,6 +84,14 @@ foreach net $strays {
   lift_guides $net
 }
 set obstructions [reroute_obstructions $block $trunks $strays $window_reach]
+
+# From the second pass on, a trunk still stray is also closed in round its
+# stray wiring, which this pass's openings left open
+if {$::env(TRUNK_REROUTE_PASS) > 1} {
+  set closure [stray_closure $block $trunks $strays $window_reach]
+  puts "Reroute pass: [llength $closure] obstructions round the stray wiring"
+  lappend obstructions {*}$closure
+}
 foreach net $strays {
   odb::dbWire_destroy [$net getWire]
 }
