@@ -27,9 +27,11 @@ module mqd_counters (
 
   localparam int COUNTERS = 12;
 
-  // Event increments, registered to keep the adders off the event logic
-  logic [3:0] increment      [COUNTERS];
-  logic [3:0] increment_next [COUNTERS];
+  // Event increments, registered to keep the adders off the event logic.
+  // Packed, so that synthesis and the sign-off rtl check name their flops
+  // alike.
+  logic [COUNTERS-1:0][3:0] increment;
+  logic [COUNTERS-1:0][3:0] increment_next;
 
   always_comb begin
     increment_next[0]  = {3'd0, message_accepted};

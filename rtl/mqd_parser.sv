@@ -560,7 +560,7 @@ module mqd_parser
   logic [3:0] known;
   logic [3:0] accepted;
   logic [3:0] pending_malformed;
-  logic [2:0] pending_series [4];
+  logic [3:0][2:0] pending_series;  // packed: flops named alike in netlist and RTL check
   logic [1:0] next_id;
   logic       current_known;
   logic       current_accepted;
