@@ -770,5 +770,13 @@ crossing ended the first core access with ERROR after a core reset that
 fell while ``hresetn`` was low (bench run ``test=core_reset``), and now
 holds it until its reset handshake has completed (section 7.3).
 
+One further change followed a report. With those two changes, sign-off's
+rtl check of runs 23 and 24 found no partner in the final netlist for 57
+registers of the RTL, among them the counters' increment registers and the
+parser's per-message series counts, both unpacked arrays that synthesis
+maps as memories and names otherwise than the check's reading of the RTL.
+Both are now packed arrays of the same registers, written and read as
+before, and the check passes on the synthesized netlist.
+
 A later change to the RTL needs a reason from a report, a review or a
 failing test, which its commit message names.

@@ -40,6 +40,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 22     6fc2d40   Route, ECO, DEF in order      +2.2    0.0     +6.1     0         0       .
 23     b6f974e   New RTL, empty folder, FAIL   +6.6    0.0     +3.9     0         0       12,208
 24     4bda7ae   Run 23's route, ECO, FAIL     +6.6    0.0     +3.9     0         0       12,208
+25     fdb5d6c   rtl trials; trunk steps       .       .       .        0         1       .
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -167,3 +168,12 @@ ECO again (an output port over the slew limit gets a buffer halfway) and
 the reset crossings listed for mode ``shift``. Sign-off failed on the rtl
 check alone, and the trunk report found the same exception (record: run
 24, timing ECO with the port buffer).
+Run 25 holds the rtl check's trials on synthesized netlists, which found
+that the output buffer's pending-address compare brings the failure out
+and that packed arrays for the counters' increments and the parser's
+series counts mend it (e82df81), and the route stage of fdb5d6c on run
+23's global route, whose second reroute pass, with the closure round the
+stray wiring, left no stray trunk and the trunk report 0 exceptions; its
+DRC column holds the router's violation left on the trunks. It was stopped
+in the second pass (record: run 25, rtl check trials and the trunk
+closure).

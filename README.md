@@ -64,12 +64,17 @@ at synthesis.
 ## RTL freeze
 
 The RTL was frozen after the first full pass to GDS (run 07) at commit
-c9f166a. Three changes followed, each with its reason: the AHB slave's
+c9f166a. Six changes followed, each with its reason: the AHB slave's
 reset behaviour (design review DR-19: HREADYOUT high in reset, an address
 phase at the first `hclk` edge after `hresetn` rises is taken), the output
 buffer's out register data, which no longer waits for `out_tready` (run 08's
-setup miss of 4.7 ps on that port), and simulation-only gating of four
-units' assertions until their first reset. The outline is fixed with the
+setup miss of 4.7 ps on that port), simulation-only gating of four
+units' assertions until their first reset, the output buffer's read
+priority with a pending-write register per bank and the crossing's hold of
+an access while its reset handshake completes (59ef524, each after a
+failing test), and packed arrays for the counters' increments and the
+parser's series counts (e82df81, after sign-off's rtl check report of runs
+23 and 24; the same registers, written and read as before). The outline is fixed with the
 RTL: a die of 208.738 x 229.412 um and a core of 206.712 x 227.070 um,
 which the flow sets directly (Kiewa-MQD mass-quote delta decoder, section
 13). A later RTL change needs a reason from a report, a review or a
