@@ -51,9 +51,11 @@ With both packed (25j) the check passed on the flow's own synthesis, with
 address compare makes the check fail with those names, when release 1.2's
 output buffer did not, was not found. The change went in as e82df81.
 
-A miter of the counter unit before and after e82df81 (Yosys ``sat
--set-init-zero -seq 8``) found no difference in 8 cycles from the zero
-state; the parser unit benches pass on the new RTL.
+Miters of the counter unit and of the parser before and after e82df81
+(Yosys ``sat -set-init-zero -seq 8``, outputs compared) found no
+difference in 8 cycles from the zero state, which is a bounded check, not
+a proof. The parser unit benches and CI's bench runs pass on the new RTL
+(CI at a163939, 1,112 s).
 
 2 Route stage with the trunk closure
 ====================================
