@@ -464,47 +464,42 @@ Check                    Spoiled view                                        Ite
 11 Status
 =========
 
-The views were last built by ``make views`` in run 21, which is ``make
-signoff`` in a clean checkout of commit eddf0f6; its database is that of
-run 21's timing ECO (flow variant ``eco``), routed again from run 20's
-global route. Every view and every check passed, the trunk report
-included, so ``make views`` ended with status 0. ``make views-commit``
-then copied the LEF and the six Liberty files to ``views/``, and the
-sign-off run that followed found the committed files equal to those in
-``build/views`` (``rebuilt``, 7 of 7 items). The chain's ``make
-views-sdc-check`` wrote both SDCs once more and passed in both modes at SS
-and FF. ``make views-check`` was not run on its own. The results of the
-checks are given below.
+The views were last built by ``make views`` in run 26, which is ``make
+signoff`` in a clean clone of commit e82df81 from an empty build folder;
+its database is that of run 26's timing ECO (flow variant ``eco``). Every
+view and every check passed, the trunk report included. ``make
+views-commit`` then copied the LEF and the twelve Liberty files to
+``views/``, and the sign-off run that followed found the committed files
+equal to those in ``build/views`` (``rebuilt``, 13 of 13 items). The
+chain's ``make views-sdc-check`` wrote both SDCs once more and passed in
+both modes at SS and FF. ``make views-check`` and ``make views-check-bad``
+were not run on their own. The results of the checks are given below.
 
 ========================  ===================================================================
-Check                     Run 21
+Check                     Run 26
 ========================  ===================================================================
 Abstract                  1,233 ports equal to the database's, 21,706 M8 supply shapes
-                          pinned or obstructed, 288 pass-through bits at one x, every pin
-                          on the plan
+                          pinned or obstructed, 288 pass-through bits at one x, every one
+                          of the 1,231 signal pins on the plan
 Stream                    1,707 pin shapes drawn, no metal outside pins and obstructions,
-                          the three SRAM cells empty
-Models, SS                Setup -0.6 to +0.4 ps, hold -0.4 to +0.5 ps, clock to output
-                          -0.3 to +0.1 ps against the block, over 1,000 input and 1,450
+                          the SRAM cells (2, 8 and 3 copies) empty
+Models ``func``, SS       Setup -0.6 to +0.4 ps, hold -0.5 to +0.6 ps, clock to output
+                          -0.4 to +0.1 ps against the block, over 1,000 input and 1,450
                           output arcs
-Models, FF                Setup -0.7 to +0.5 ps, hold -0.5 to +0.6 ps, clock to output
+Models ``func``, FF       Setup -0.6 to +0.6 ps, hold -0.6 to +0.5 ps, clock to output
                           -0.4 to +0.1 ps against the block
-Stacked copies            Pass-through slack 682.7 ps setup and 103.2 ps hold at SS,
-                          940.1 ps and 57.4 ps at FF
-SDC ``func``              Setup 1.707 ps at SS against sign-off's 1.707 ps, hold 6.444 ps
-                          at FF against 6.534 ps, at most 0.386 ps apart (run 20: at most
-                          0.822 ps apart)
-SDC ``shift``             Setup 900.012 ps at SS against 899.651 ps, hold 6.444 ps at FF
-                          against 6.534 ps, at most 0.386 ps apart
-Bad cases                 ``make views-check-bad``, run after sign-off: each of the three
-                          checks failed on its spoiled views with the items of section 10
-                          (SDC: setup -12.995 ps at SS against 1.707 ps)
-Trunk report              Passed, 1,521 trunk nets on M6 and M7 outside pin access, 0
-                          exceptions (run 20: 5, run 17: 444)
+Models ``shift``, SS, FF  The same ranges over 1,004 input arcs, ``scan_en`` included
+Stacked copies            Pass-through slack 615.6 ps setup and 152.5 ps hold at SS,
+                          900.2 ps and 71.4 ps at FF (mode ``func``)
+SDC ``func``              Setup 12.499 ps at SS against sign-off's 12.499 ps, hold 6.192 ps
+                          at FF against 6.192 ps, at most 0.163 ps apart
+SDC ``shift``             Setup 904.853 ps at SS against 905.024 ps, hold 6.192 ps at FF
+                          against 6.192 ps, at most 0.171 ps apart
+Trunk report              Passed, 966 trunk nets on M6 and M7 outside pin access, 0
+                          exceptions (run 21: 0 on 1,521)
 ========================  ===================================================================
 
-The netlist step's log of run 21 reads ``netlist matches .../eco/6_final.v,
-354358 lines``. Run 21's sign-off found 0 router violations and every slew
-within 160 ps (worst 149.1 ps at SS), and gave SIGNOFF PASS with 29 checks
-passed. The block's own trunk report finds no exception, and the trunk
-report joins the hand-off views.
+Run 26's sign-off found 0 router violations and every slew within its
+limit, and gave SIGNOFF PASS with 28 checks passed. The block's own trunk
+report finds no exception, and the trunk report joins the hand-off
+views.

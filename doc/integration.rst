@@ -12,18 +12,22 @@ east edge, and passes the 288-bit execution-report bus from its north edge
 to its south edge, so that copies stacked north to south form one bus. The
 views are described in Kiewa-MQD hand-off views.
 
-Every figure below is from run 21 and is marked with the check or view
-that gave it. Run 21 is ``make signoff`` in a clean checkout of commit
-eddf0f6. Its stages up to the global route were taken by their content
-keys from run 20, which had run every stage from an empty build folder,
-and the route stage, the final stage and the timing ECO (flow variant
-``eco``) ran again. The views were built from the ECO's database, and the
-LEF and Liberty files under ``views/`` are those of run 21. Figures marked
-"database, run 21" were read from the ECO's database after the run. Run
-21's sign-off found 0 router violations and gave SIGNOFF PASS with 29
-checks passed. Slew is within 160 ps at every corner (worst 149.1 ps at
-SS), and the block's own trunk report finds no exception on its 1,521
-trunk nets. The functional clock is ``clk_core`` at 805.66 MHz
+Every figure below is marked with the run and the check or view that gave
+it. The layout of release 1.3 is run 26's: ``make signoff`` in a clean
+clone of commit e82df81 from an empty build folder, whose sign-off gave
+SIGNOFF PASS with 28 checks passed and whose own trunk report finds no
+exception on its 966 trunk nets. The LEF and Liberty files under
+``views/`` are run 26's. The power, drop, mean clock arrival, port
+register spread, reference pins and stacked-copy slack below were read
+from run 26's sign-off report and views. The other figures (outline and
+ring from the database, pin places, insertion delay, scan-shift figures)
+are run 21's, release 1.2's, and were not read again from run 26's
+database. Run 21 is ``make signoff`` in a clean checkout of
+commit eddf0f6 with its stages up to the global route taken from run 20,
+and its sign-off gave SIGNOFF PASS with 29 checks passed. The outline and
+the pin plan are fixed by the flow and equal in both runs (Kiewa-MQD hand-off
+views, section 11: 1,233 ports, every signal pin on the plan). The
+functional clock is ``clk_core`` at 805.66 MHz
 (1,241.2 ps), and the timing figures carry the long-life grade.
 
 2 Placement
@@ -119,22 +123,22 @@ bus by 2n cycles.
 Bit ``i`` of ``pt_in`` and bit ``i`` of ``pt_out`` lie at the same x, so that
 the bits of abutted copies meet. The abstract check compared the x range of
 all 288 pairs, in the abstract and in the routed database, and found them
-equal (run 21). The pass-through path between two abutted copies, timed on
+equal (runs 21 and 26). The pass-through path between two abutted copies, timed on
 the models with both clock pins reaching the edge at once, is given in the
 following table.
 
 ======  ==========  ==========  =======================================
 Corner  Setup (ps)  Hold (ps)   Source
 ======  ==========  ==========  =======================================
-SS      682.7       103.2       Two copies on the models, run 21
-FF      940.1       57.4        Two copies on the models, run 21
+SS      615.6       152.5       Two copies on the models, run 26
+FF      900.2       71.4        Two copies on the models, run 26
 ======  ==========  ==========  =======================================
 
 The figures take the mode's uncertainty (37 ps for setup, 8 ps for hold)
 and a clock slew of 25 ps at both clock pins. Any skew between the clock
 pins of two copies adds to or takes from them one for one, so at FF the
-lower copy's clock pin may see the edge at most 57 ps after the upper
-copy's.
+lower copy's clock pin may see the edge at most 71 ps after the upper
+copy's (run 26).
 
 3 Power
 =======
@@ -172,14 +176,14 @@ drops of the two levels add, are given in the following table.
 ================================  ================  ================  ==========================
 Item                              VDD               VSS               Source
 ================================  ================  ================  ==========================
-Power, workload, TT, mode func    64.2 mW                             Sign-off power, run 21
-Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 21
-Block drop                        0.69% (4.83 mV)   0.64% (4.45 mV)   Sign-off ir, run 21
-Left to the top                   1.81%             1.86%             2.5% less the block drop
+Power, workload, TT, mode func    63.7 mW                             Sign-off power, run 26
+Of which SRAMs (Liberty)          47.4 mW                             Sign-off power, run 26
+Block drop                        1.00% (6.97 mV)   0.63% (4.40 mV)   Sign-off ir, run 26
+Left to the top                   1.50%             1.87%             2.5% less the block drop
 ================================  ================  ================  ==========================
 
-At 0.70 V the top's share is 12.7 mV on VDD and 13.1 mV on VSS at each
-copy's M9 pins. The flow's own drop analysis, with its default activity,
+At 0.70 V the top's share is 10.5 mV on VDD and 13.1 mV on VSS at each
+copy's M9 pins (run 21: 12.7 mV on VDD). The flow's own drop analysis, with its default activity,
 read 13.8 mV on VDD at SS in the final report of run 21's timing ECO.
 The sign-off figure, from the bench's activity, is the one budgeted here.
 
@@ -220,13 +224,13 @@ below.
 =========  ==================  ==================  ==========================
 Clock      Mean at SS (ps)     Mean at FF (ps)     Source
 =========  ==================  ==================  ==========================
-clk_core   303.9               183.8               Sign-off clocks, run 21
-hclk       139.9               81.2                Sign-off clocks, run 21
+clk_core   302.7               181.8               Sign-off clocks, run 26
+hclk       137.2               79.0                Sign-off clocks, run 26
 =========  ==================  ==================  ==========================
 
-Every register on a ``clk_core`` port path lies within 22.2 ps of the mean at
-SS, and every one on an ``hclk`` port path within 12.2 ps (sign-off clocks,
-run 21). The top balances its tree so that its launching and capturing
+Every register on a ``clk_core`` port path lies within 19.7 ps of the mean at
+SS, and every one on an ``hclk`` port path within 15.3 ps (sign-off clocks,
+run 26, mode ``func``). The top balances its tree so that its launching and capturing
 registers see the edge when the block's registers see it on average, that
 is this mean after the edge at the input of the assumed driver. ``hclk`` is
 asynchronous to ``clk_core``, and the top must not time paths between them.
@@ -256,9 +260,9 @@ Ports                              Clock      func (ps)     shift (ps)
 
 The hand-off SDC states each budget as a ``set_input_delay`` or
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at SS and FF together. On run 21 these are
-``u_ingress.word_data[86]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_ahb_slave.write_high[16]$_DFF_P_/CLK`` for ``hclk``. The drivers and
+nearest the mean arrival at SS and FF together. On run 26 these are
+``u_apply.g_lane[1].q3_bid_low[19]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_ahb_slave.write_high[13]$_DFF_P_/CLK`` for ``hclk``. The drivers and
 loads stand as ``set_driving_cell`` and ``set_load``. A top that times the
 block through its models needs no budget, since it times its own paths to
 the model's pins, whose arcs already count from the clock pin.
@@ -398,7 +402,7 @@ rest on them are therefore estimates:
 - arcs whose paths pass through an SRAM, timed with the typical view at
   every corner and a derate of 1.144 late and 0.900 early,
 - the insertion delay to the SRAM clock pins, which load 25 fF each,
-- the power of the SRAMs (47.4 of 64.2 mW on run 21) and the static drop
+- the power of the SRAMs (47.4 of 63.7 mW on run 26) and the static drop
   that follows from it,
 - the stream, whose 13 SRAM instances refer to cells without shapes
   (Kiewa-MQD hand-off views, section 3.1).

@@ -41,6 +41,7 @@ Run    Commit    Stage reached                 WNS ps  TNS ps  Hold ps  Overflow
 23     b6f974e   New RTL, empty folder, FAIL   +6.6    0.0     +3.9     0         0       12,208
 24     4bda7ae   Run 23's route, ECO, FAIL     +6.6    0.0     +3.9     0         0       12,208
 25     fdb5d6c   rtl trials; trunk steps       .       .       .        0         1       .
+26     e82df81   Empty folder, SIGNOFF PASS    +12.5   0.0     +6.2     0         0       11,971
 =====  ========  ============================  ======  ======  =======  ========  ======  ========
 
 Run 02 reports the slack after the placer's design repair, since legalization
@@ -177,3 +178,9 @@ stray wiring, left no stray trunk and the trunk report 0 exceptions; its
 DRC column holds the router's violation left on the trunks. It was stopped
 in the second pass (record: run 25, rtl check trials and the trunk
 closure).
+Run 26 is ``make signoff`` in a clean clone of e82df81 (packed arrays for
+the rtl check, trunk closure of fdb5d6c) from an empty build folder. Its
+figures are sign-off's. It gave SIGNOFF PASS with 28 checks passed, every
+own check passed, and the trunk report found 0 exceptions on 966 trunk
+nets after one reroute pass (record: run 26, packed arrays and trunk
+closure, SIGNOFF PASS).

@@ -6,57 +6,46 @@ up to two quote entries a cycle against the last quote of their series,
 validates them against per-class limits and sends the results as a 256-bit
 stream. It is one flat hard macro, `kiewa_mqd`, in ASAP7 at the long-life
 grade, with 13 SRAM macros, at 805.66 MHz. The RTL synthesizes to about
-61,000 cells; the routed block holds about 81,500 with its clock tree,
+62,400 cells; the routed block holds about 83,100 with its clock tree,
 repair buffers and 901 spare cells.
 
-![Routed kiewa_mqd, run 23](runs/r23_routed.png)
+![Routed kiewa_mqd, run 26](runs/r26_routed.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are recorded in
-`runs/`. Run 23 is the layout of the RTL of commit 59ef524, which mends the
-output buffer's drain after a stall and the first core access after a core
-reset that fell in an `hclk` reset, from an empty build folder with the
-shift constraints that time `scan_en`. Its `make signoff` ran at f59845e,
-whose flow inputs equal b6f974e's. **The sign-off command gave SIGNOFF
-FAIL** with 25 checks passed and three failed: rtl (the final netlist
-against the RTL, cause not found), crossings (the reset crossings were not
-listed for mode `shift`, mended in 0da78b6 and passed by `signoff run
---only crossings` on run 23's database) and electrical (`scan_out[6]` at
-259 ps). The trunk report found one exception, and every other own check
-passed (record: run 23). **The design is not signed off at HEAD.** The last
-signed-off layout is run 21's, of the RTL before 59ef524 (release 1.2).
-Run 24 then ran the timing ECO of 4bda7ae, which buffers such a port
-halfway, and sign-off on run 23's route at 4bda7ae: SIGNOFF FAIL with 27
-checks passed, only rtl failing, as on run 23. The slew and crossings
-misses are gone (record: run 24). The table gives run 24's figures where
-its ECO changed them.
+`runs/`. Run 26 is the layout of the RTL of commit e82df81 (the output
+buffer and crossing repairs of 59ef524, and packed arrays for the counters'
+increments and the parser's series counts, which the sign-off rtl check
+needed) from an empty build folder, with the route stage of fdb5d6c. Its
+`make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record` gave **SIGNOFF
+PASS** with 28 checks passed, and every own check passed, the trunk report
+included (record: run 26). The flow inputs of HEAD equal those of run 26.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | f59845e, run 23, `signoff` bench `test=workload` |
-| Latency, conflict-free entry | at most 14 cycles | 11 | f59845e, run 23, `signoff` bench |
-| Setup, every mode, SS | WNS 0 | +6.6 ps (func); shift +893.8 ps | f59845e, run 23, `signoff` slack |
-| Hold, every mode, FF and SS | 0 | +3.9 ps at FF, +13.4 ps at SS | 4bda7ae, run 24, `signoff` slack |
-| Max slew, data and clock | 160 and 90 ps at every corner | met on run 24 (run 23: `scan_out[6]` 259 ps at SS, 252 at TT, 248 at FF) | 4bda7ae, run 24, `signoff` electrical |
-| Cells | about 61,000 planned (specification, section 11) | 62,362 at synthesis, 84,702 placed | f59845e, run 23 |
-| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | f59845e, run 23, `signoff` goals |
-| Starting utilization | 53% | 53.43% (cells and SRAMs over the fixed core) | f59845e, run 23, `make check-outline` |
-| Outline aspect | at most 1.3 | 1.099 | f59845e, run 23, `make check-outline` |
-| SLVT share | at most 35% of cells | 4.5% | f59845e, run 23, `make check-slvt` |
-| Router violations | 0 | 0 (flow and timing ECO) | f59845e, run 23, `signoff` routing |
-| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | f59845e, run 23, `signoff` drc, lvs |
-| clk_core skew | 80 ps | 57.0 ps at SS, 30.4 ps at FF, extracted, SRAM clock pins included | f59845e, run 23, `make check-skew` |
-| Clock slew, register pins | 60 ps | 54.6 ps | f59845e, run 23, `signoff` clocks |
-| Clock trunks on M6 and M7 | no exception | **missed**: 1 exception on 1,760 trunk nets, an M3 wire of 2.18 um on `clknet_leaf_480_clk_core` (run 21: 0) | f59845e, run 23, `make trunk-report` |
-| `scan_en` to SE, mode `shift` | setup and hold in every mode | all 12,397 SE pins timed on their own clock; setup +2,086.8 ps, hold +80.9 ps at SS and +31.5 ps at FF | f59845e, run 23, `make check-scan-enable` |
-| Static IR drop | 2.5% per rail | 0.87% (6.1 mV) | f59845e, run 23, `signoff` ir |
-| Power, workload | | 64.7 mW, clock 8.0 mW | f59845e, run 23, `signoff` power |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 (100%), 3 survivors | f59845e, run 23, `signoff` mutants |
-| Coverage | 90% of lines and branches | 99.46% lines, 98.28% branches | f59845e, run 23, `signoff` coverage |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: rtl; 27 checks passed (run 23: rtl, crossings, electrical) | 4bda7ae, run 24 (run 21 and release 1.2: SIGNOFF PASS) |
-
+| Decode rate, sustained workload | at least 1,611 M entries/s | 1,611.3 | e82df81, run 26, `signoff` bench `test=workload` |
+| Latency, conflict-free entry | at most 14 cycles | 11 | e82df81, run 26, `signoff` bench |
+| Setup, every mode, SS | WNS 0 | +12.5 ps (func); shift +905.0 ps | e82df81, run 26, `signoff` slack |
+| Hold, every mode, FF and SS | 0 | +6.2 ps at FF, +26.2 ps at SS | e82df81, run 26, `signoff` slack |
+| Max slew, data and clock | 160 and 90 ps at every corner | met at every corner | e82df81, run 26, `signoff` electrical |
+| Cells | about 61,000 planned (specification, section 11) | 62,386 at synthesis, 83,088 placed | e82df81, run 26 |
+| Die area | 47,880 to 47,895 um2 | 47,887 (208.738 x 229.412 um), fixed at RTL freeze | e82df81, run 26, `signoff` goals |
+| Starting utilization | 53% | 53.47% (cells and SRAMs over the fixed core) | e82df81, run 26, `make check-outline` |
+| Outline aspect | at most 1.3 | 1.099 | e82df81, run 26, `make check-outline` |
+| SLVT share | at most 35% of cells | 4.2% | e82df81, run 26, `make check-slvt` |
+| Router violations | 0 | 0 (flow and timing ECO) | e82df81, run 26, `signoff` routing |
+| DRC, LVS, antennas | clean | DRC clean on the judged rules, LVS passes; the kit has no antenna rules, so the sign-off antenna check has nothing to judge | e82df81, run 26, `signoff` drc, lvs |
+| clk_core skew | 80 ps | 48.5 ps at SS, 37.3 ps at FF, extracted, SRAM clock pins included | e82df81, run 26, `make check-skew` |
+| Clock slew, register pins | 60 ps | 58.9 ps | e82df81, run 26, `signoff` clocks |
+| Clock trunks on M6 and M7 | no exception | 0 exceptions on 966 trunk nets | e82df81, run 26, `make trunk-report` |
+| `scan_en` to SE, mode `shift` | setup and hold in every mode | all 12,357 SE pins timed on their own clock; setup +2,836.8 ps, hold +68.9 ps at SS and +24.6 ps at FF | e82df81, run 26, `make check-scan-enable` |
+| Static IR drop | 2.5% per rail | 1.00% (7.0 mV) | e82df81, run 26, `signoff` ir |
+| Power, workload | | 63.7 mW, clock 7.0 mW | e82df81, run 26, `signoff` power |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), control 100%, 4 survivors | e82df81, run 26, `signoff` mutants |
+| Coverage | 90% of lines and branches | 99.46% lines, 98.28% branches | e82df81, run 26, `signoff` coverage |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | e82df81, run 26 |
 The locked cell figure (100,000) is a guard at twice the specification's
 first estimate of 50,000, not the planned size, which is about 61,000 cells
 at synthesis.
@@ -104,14 +93,14 @@ database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 19 minutes on a clean clone with an empty HOME (1,154 s at commit 871792e, at low priority beside a layout run).
+It took 19 minutes on a clean clone with an empty HOME (1,112 s at commit a163939, at low priority beside a layout run).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `finish` | Flow stages into `build/flow`, each run again only when its inputs' content changes |
-| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 21 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`. `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv` and copies the LEF and Liberty files just built to `views/` before sign-off (`make views-commit`), so that both can be committed; without it sign-off holds the committed views to the built ones. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
+| `make signoff` | Flow to GDS, the timing ECO on its database (variant `eco`), the hand-off views, the sign-off command, the SDC check of the views and every own check; fails if any failed. Run 26 was started as `make signoff FLOW_THREADS=10 SIGNOFF_RECORD=--record`, and `SIGNOFF_THREADS=12` gives the sign-off command 12 cores (4 by default). `SIGNOFF_RECORD=--record` rewrites `runs/signoff.csv` and copies the LEF and Liberty files just built to `views/` before sign-off (`make views-commit`), so that both can be committed; without it sign-off holds the committed views to the built ones. `SIGNOFF_VARIANT=base` signs off, checks and hands off the flow's own database instead |
 | `make eco` | Timing ECO on the routed database with the sign-off command's parasitics of it, written as flow variant `eco`; it swaps and then resizes the drivers of slew misses, and mends setup and hold (Kiewa-MQD timing ECO) |
 | `make own-checks` | Skew, outline, SLVT share, trunk report, `scan_en` to SE timing in mode `shift`, scan-shift and four-state simulations, with their bad cases |
 | `make views` | Hand-off views into `build/views`, each with its check: GDS, LEF, Liberty of modes `func` and `shift` at SS, TT and FF (latest and earliest arcs), netlists, one SPEF, mode SDCs with the grade, trunk report; `make views-sdc-check` holds the SDCs to the sign-off slack, and `make views-commit` copies the LEF and Liberty files to `views/` |
@@ -136,46 +125,46 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 - Kiewa-MQD sequence and issue models
 - Kiewa-MQD run log
 
-## Release 1.2
+## Release 1.3
 
-No release follows the output buffer and crossing repairs yet: their layout
-(run 23) did not sign off. Release 1.2 is the last, and it carries the RTL
-faults that those repairs mend (output buffer drain after a stall, first
-core access after a core reset in an `hclk` reset) and no `scan_en` timing
-in a signed-off mode. The views in `views/` are now run 24's, built by its
-`make views` (the LEF, and six Liberty files of each mode, the shift ones
-with `scan_en` arcs); release 1.2's are those of tag v1.2.
+Release 1.3 carries the output buffer and crossing repairs (59ef524), the
+`scan_en` timing of mode `shift`, the packed arrays of e82df81 and the
+trunk closure of fdb5d6c, laid out in run 26. Version 1.3 is the commit
+tagged v1.3, whose flow inputs equal e82df81's. At its content `make
+signoff` (run 26) gave SIGNOFF PASS with 28 checks passed and every own
+check passed, the trunk report included; the release run, `signoff run
+signoff/kiewa_mqd.toml -D variant=eco --release` on run 26's database, is
+recorded in run 26's record, section 6.
 
 No script or patch of an earlier ECO or metal change lies outside the flow:
 the timing ECO (`flow/eco.tcl`, `make eco`) is a stage that runs on each
-new layout, run 23's included.
+new layout, run 26's included.
 
-Version 1.2 is commit 184dcc1 (tag v1.2). At the content of that commit
-`make signoff` (run 21) gave SIGNOFF PASS with 29 checks passed and every
-own check passed, the trunk report included, and `signoff run
-signoff/kiewa_mqd.toml -D variant=eco --release` gave **SIGNOFF PASS** with
-30 checks passed, its record check finding the figures equal to
-`runs/signoff.csv` (record: run 21, section 6). The views were built from
-run 21's timing ECO database by its `make views` and are listed in the
-following table. The LEF and the six Liberty files are committed in
-`views/`, and sign-off's rebuilt check holds them equal to the built ones.
+The views were built from run 26's timing ECO database by its `make views`
+and are listed in the following table. The LEF and the twelve Liberty files
+are committed in `views/`, and sign-off's rebuilt check holds them equal to
+the built ones.
 
 | View | File | Size |
 |---|---|---|
-| Layout | `kiewa_mqd.gds` (SRAMs left as references) | 127.5 MB |
+| Layout | `kiewa_mqd.gds` (SRAMs left as references) | 129.6 MB |
 | Abstract | `kiewa_mqd.lef` | 224 kB |
-| Liberty, SS, TT, FF | `kiewa_mqd_{ss,tt,ff}.lib` and `_early.lib` | 1.9 MB each |
-| Netlist, logical and physical | `kiewa_mqd.v`, `kiewa_mqd_phys.v` | 10.1 and 23.4 MB |
-| Parasitics, one extraction | `kiewa_mqd_all_corners.spef` | 141.2 MB |
-| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.52 MB each |
-| Trunk report | `kiewa_mqd_trunk.rpt` | 252 kB, 0 exceptions |
+| Liberty, mode `func`, SS, TT, FF | `kiewa_mqd_{ss,tt,ff}.lib` and `_early.lib` | 1.9 MB each |
+| Liberty, mode `shift`, with `scan_en` arcs | `kiewa_mqd_shift_{ss,tt,ff}.lib` and `_early.lib` | 1.9 MB each |
+| Netlist, logical and physical | `kiewa_mqd.v`, `kiewa_mqd_phys.v` | 10.5 and 23.9 MB |
+| Parasitics, one extraction | `kiewa_mqd_all_corners.spef` | 143.7 MB |
+| Constraints by mode, with the grade | `kiewa_mqd_func.sdc`, `kiewa_mqd_shift.sdc` | 0.54 MB each |
+| Trunk report | `kiewa_mqd_trunk.rpt` | 156 kB, 0 exceptions |
 
 The SDCs read with the netlist and the SPEF in OpenSTA gave the sign-off
-slack within 0.4 ps at SS and FF in both modes (`make views-sdc-check`).
-The release has no open item of the specification. Its known weaknesses
-are those listed below; the change to the trunk pass's DEF that follows
-the release (DRT-1231) is not part of it.
+slack within 0.171 ps at SS and FF in both modes (`make views-sdc-check`,
+run 26). The release has no open item of the specification. Its known
+weaknesses are those listed below.
 
+Release 1.2 (commit 184dcc1, run 21) gave SIGNOFF PASS as a release; it
+carries the RTL faults that 59ef524 mends (output buffer drain after a
+stall, first core access after a core reset in an `hclk` reset) and no
+`scan_en` timing in a signed-off mode.
 Release 1.1 (commit b5f9537, run 18) gave SIGNOFF PASS as a release with
 444 trunk exceptions open. Release 1.0 (commit 459a76d, run 10) gave
 SIGNOFF FAIL as a release, with slew at SS over 160 ps on 9 pins and the
@@ -183,16 +172,14 @@ same trunk exceptions.
 
 ## Open items and known weaknesses
 
-- Runs 23 and 24 did not sign off (section Targets). The open items are
-  listed in `signoff/pending`: the rtl check (5 registers reported with
-  another next state and 4,197 unmatched on both runs, while equiv and
-  gatesim pass; cause not found) and one trunk exception on
-  `clknet_leaf_480_clk_core`, which three forms of the reroute pass did not
-  clear (record: run 23, section 2). HEAD's route stage differs from run
-  23's only in a comment of `flow/trunk_route_procs.tcl`, so `make signoff`
-  at HEAD runs the route stage again. The views in `views/` and
-  `runs/signoff.csv` are run 24's.
-- Hold at FF is met by 3.9 ps on run 23 (run 21: 6.5 ps). Flat timing of
+- `signoff/pending` holds no row. Runs 23 and 24, the first layouts of the
+  output buffer and crossing repairs, failed sign-off's rtl check, which
+  found no partner for 57 RTL registers; the trials of run 25 traced it to
+  the unpacked arrays of the counters' increments and the parser's series
+  counts, which synthesis names otherwise than the check. Why the output
+  buffer's pending-address compare brought the failure out, when release
+  1.2's buffer did not, was not found (record: run 25).
+- Hold at FF is met by 6.2 ps on run 26 (run 23: 3.9 ps). Flat timing of
   the gateway top has not been run.
 - Slew at SS exceeded 160 ps on 9 pins on run 10 (worst 171.8 ps), which
   release 1.0 carries. Runs 16 and 17 meet the limit at every corner: the
@@ -212,23 +199,26 @@ same trunk exceptions.
   worker (Kiewa-MQD timing ECO, section 6). Since run 21 the DEF keeps the
   block's order, and on runs 22 and 23 the ECO routed in one run without
   DRT-1231.
-- The clock trunks met the rule on run 21 (0 exceptions on 1,521 trunk
-  nets) and miss it by 1 on run 23 (1,760 trunk nets), against 5 on 2 nets
-  in run 20, 444 on 60 in runs 10 to 18 and
-  1,806 on 6,652 in run 08. The route stage's trunk pass closes M5 outside
-  windows of 0.3 um round the trunk pins, and each reroute pass, in a
-  session of its own, closes M2 to M5 over the whole die but round the
-  named trunks' pins and the other trunks' wiring (Kiewa-MQD layout checks,
-  section 5.4). Run 21 needed one reroute pass; run 23 used all four, and a
-  route that leaves a stray trunk after four still fails the trunk report.
+- The clock trunks meet the rule on run 26 (0 exceptions on 966 trunk
+  nets after one reroute pass) and met it on run 21 (1,521), against 1 on
+  run 23, 5 on 2 nets in run 20, 444 on 60 in runs 10 to 18 and 1,806 on
+  6,652 in run 08. The route stage's trunk pass closes M5 outside windows
+  of 0.3 um round the trunk pins, and each reroute pass, in a session of its
+  own, closes M2 to M5 over the whole die but round the named trunks' pins
+  and the other trunks' wiring; from the second pass on, it also closes
+  them within 0.5 um of each stray shape on a 9 nm grid (Kiewa-MQD layout
+  checks, section 5.4). That closure has run only in run 25's trial on run
+  23's route, where it cleared the last stray trunk with one router
+  violation against its own obstructions; run 26 did not need it. A route
+  that leaves a stray trunk after four passes still fails the trunk report.
 - The route stage's second pass routes the trunks' neighbours at the LEF's
   spacing, so the tree builder's double-spacing rule on the 10 root nets
   holds among the trunks alone, and the join takes the rule off.
 - The clock balance takes 1,177 buffers in run 10 (6,138 in run 08), against
   an aim of a few hundred, mostly on the ungated leaves, which lack the
   gate's delay. The tree builder adds 429 dummy loads.
-- The hold repair after the clock tree inserted 7,411 hold buffers in run 10
-  and 8,308 in run 23 against placement estimates, most of which later stages would not have
+- The hold repair after the clock tree inserted 7,411 hold buffers in run 10,
+  8,308 in run 23 and 7,701 in run 26 against placement estimates, most of which later stages would not have
   needed (record: run 09, section 2).
 - The flow stages were not run from an empty build folder at the release
   commit of 1.1; they were reused by their content keys from run 13's clean
@@ -243,12 +233,15 @@ same trunk exceptions.
   the LVT and SLVT cells. The four-state simulation runs on Yosys's
   conversion of the RTL, in which every `if` becomes a multiplexer, so it
   is stricter than the RTL.
-- Three mutants survive, each with a reason from the bench's analysis: a lost
-  reset of the tracker's AHB access flag (every register it feeds is held in
-  reset in that cycle), bit 39 of a product sum in lane 0's scale unit (equal
-  to the sign bit wherever the result is used), and the table-sweep term of
-  the core-ready flag (the table sweep ends one cycle before the flag is
-  read).
+- Four mutants survive on run 26, each with a reason from the bench's
+  analysis: a lost reset of the tracker's AHB access flag (every register it
+  feeds is held in reset in that cycle), bit 39 of a product sum in lane 0's
+  scale unit (equal to the sign bit wherever the result is used), the
+  table-sweep term of the core-ready flag (the table sweep ends one cycle
+  before the flag is read), and the increment term of counter 9's clock
+  gate enable held at 1 (a gate held open adds an increment of zero, and
+  the double-error counter is not reached from the ports). Run 23 left
+  the first three of its 30 mutants.
 - With `hclk` stopped across a core reset and its sweep, a core read
   presented at the first `hclk` edge after it starts again can end with
   ERROR, since its request is raised before the core's reset flag arrives;
