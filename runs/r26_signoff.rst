@@ -126,6 +126,18 @@ Each bad case failed as it must.
 =============
 
 After the views and ``runs/signoff.csv`` of run 26 were committed with
-the pending rows removed (b2cab12), the checkout was brought to that
-commit and ``signoff run signoff/kiewa_mqd.toml -D variant=eco --release
--j 12 --out build/signoff/release`` was run on the same build.
+the pending rows removed (b2cab12) and the records and documents of run
+26 (afa0e2f), the checkout was brought to afa0e2f, whose flow inputs equal
+e82df81's, and ``signoff run signoff/kiewa_mqd.toml -D variant=eco
+--release -j 12 --out build/signoff/release`` was run on the same build.
+It gave **SIGNOFF PASS** with 29 checks passed (lock, frozen, antenna,
+levels and faults not applicable), the record check passing 17 of 17
+items against ``runs/signoff.csv``::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kiewa_mqd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+A first release run at b2cab12 was stopped after its first checks, when
+afa0e2f was committed. afa0e2f is release 1.3 (tag v1.3). CI at afa0e2f
+on a clean clone with an empty HOME passed in 1,237 s, beside the release
+run.

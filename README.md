@@ -93,7 +93,7 @@ database, and the floorplan check, which must also fail on
 its bad settings and on the floorplan before scan stitching. The macro
 check must fail on a floorplan with its SRAMs removed, and the spare count
 on a placed database with one spare gate removed.
-It took 19 minutes on a clean clone with an empty HOME (1,112 s at commit a163939, at low priority beside a layout run).
+It took 21 minutes on a clean clone with an empty HOME (1,237 s at commit afa0e2f, at low priority beside a sign-off run).
 
 Other targets:
 
@@ -132,9 +132,11 @@ Release 1.3 carries the output buffer and crossing repairs (59ef524), the
 trunk closure of fdb5d6c, laid out in run 26. Version 1.3 is the commit
 tagged v1.3, whose flow inputs equal e82df81's. At its content `make
 signoff` (run 26) gave SIGNOFF PASS with 28 checks passed and every own
-check passed, the trunk report included; the release run, `signoff run
-signoff/kiewa_mqd.toml -D variant=eco --release` on run 26's database, is
-recorded in run 26's record, section 6.
+check passed, the trunk report included, and `signoff run
+signoff/kiewa_mqd.toml -D variant=eco --release` on run 26's database gave
+**SIGNOFF PASS** with 29 checks passed, its record check finding the
+figures equal to `runs/signoff.csv` (record: run 26, section 6). Version
+1.3 is commit afa0e2f (tag v1.3).
 
 No script or patch of an earlier ECO or metal change lies outside the flow:
 the timing ECO (`flow/eco.tcl`, `make eco`) is a stage that runs on each
@@ -172,7 +174,7 @@ same trunk exceptions.
 
 ## Open items and known weaknesses
 
-- `signoff/pending` holds no row. Runs 23 and 24, the first layouts of the
+- No item is pending, and `signoff/pending` is removed. Runs 23 and 24, the first layouts of the
   output buffer and crossing repairs, failed sign-off's rtl check, which
   found no partner for 57 RTL registers; the trials of run 25 traced it to
   the unpacked arrays of the counters' increments and the parser's series
