@@ -129,14 +129,13 @@ The documents are in `doc/`, the model notes in `model/` and the run log in
 
 Release 1.3 carries the output buffer and crossing repairs (59ef524), the
 `scan_en` timing of mode `shift`, the packed arrays of e82df81 and the
-trunk closure of fdb5d6c, laid out in run 26. Version 1.3 is the commit
-tagged v1.3, whose flow inputs equal e82df81's. At its content `make
-signoff` (run 26) gave SIGNOFF PASS with 28 checks passed and every own
+trunk closure of fdb5d6c, laid out in run 26. Version 1.3 is commit
+afa0e2f (tag v1.3), whose flow inputs equal e82df81's. On those inputs
+`make signoff` (run 26) gave SIGNOFF PASS with 28 checks passed and every own
 check passed, the trunk report included, and `signoff run
 signoff/kiewa_mqd.toml -D variant=eco --release` on run 26's database gave
 **SIGNOFF PASS** with 29 checks passed, its record check finding the
-figures equal to `runs/signoff.csv` (record: run 26, section 6). Version
-1.3 is commit afa0e2f (tag v1.3).
+figures equal to `runs/signoff.csv` (record: run 26, section 6).
 
 No script or patch of an earlier ECO or metal change lies outside the flow:
 the timing ECO (`flow/eco.tcl`, `make eco`) is a stage that runs on each
