@@ -46,8 +46,13 @@ edge at which the core reset takes effect until a new request is queued.
 A word moves with ``out_tvalid`` and ``out_tready`` high. Words leave in
 input order, and their content never depends on ``out_tready``. After
 ``out_tready`` has been low, one cycle may pass with ``out_tvalid`` low while
-data is still buffered. ``out_tvalid`` is low from the edge at which the core
-reset takes effect.
+data is still buffered. A word that enters the FIFO while the out and bypass
+registers are full reaches the port two cycles later than through the
+bypass, and ``out_tvalid`` is low for one cycle while it is inside. While the
+FIFO is nearly empty this follows each isolated idle input cycle, and with
+``LANES`` = 3 also a cycle that brings two words, without any stall. Without
+bank conflicts such an entry leaves in C13. ``out_tvalid`` is low from the
+edge at which the core reset takes effect.
 
 1.4 AHB-Lite
 ------------
@@ -106,7 +111,9 @@ Header against an AHB logon write       Sequential in one of the two orders. A h
 AHB table read against a header         Either the value before or after the header's update.
 Output buffer read against a write to   The read is performed. The word waits in the bank's pending
 the same bank                           register and is written in the next cycle in which the bank
-                                        is not read.
+                                        is not read. With ``LANES`` = 3, a read waits one cycle when
+                                        its bank holds a pending word and receives another in the
+                                        same cycle.
 Full resend queue                       The input is held until ``rs_ready`` takes a request. No
                                         request is lost.
 Full output buffer                      Issue stops, the entry queue fills and the input is held.
@@ -145,8 +152,8 @@ Access                              Outcome
 ==================================  ============================================================
 Ingress word after the core sweep   Accepted when ``in_tready`` rises. A word with ``in_tuser``
                                     starts the first decoded message.
-AHB access after the core sweep     Performed. STATUS bit 0 reads 1 from one ``clk_core`` and
-                                    three ``hclk`` cycles after the sweep ends.
+AHB access after the core sweep     Performed, and STATUS bit 0 reads 1, from one ``clk_core``
+                                    and three ``hclk`` cycles after the sweep ends.
 AHB access in the first ``hclk``    Performed. A core access takes wait states until the
 cycle after ``hresetn`` rises       crossing is awake and is performed once.
 ``out_tready`` after core reset     No word is offered until a decoded message arrives.

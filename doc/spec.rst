@@ -449,10 +449,9 @@ cycle in which the bank is not read. Consecutive reads and consecutive words
 alternate banks, so a pending word is written in the next cycle. A read
 waits only when its bank holds a pending word and receives another, which
 takes two words arriving in one cycle (``LANES`` = 3), or when the word to
-be read is still pending. The output can therefore lose one cycle after
-``out_tready`` has been low, and the FIFO then drains at one word a cycle
-while the input brings at most one word a cycle. Word order and content are
-never affected.
+be read is still pending. The cycles in which ``out_tvalid`` is low while a
+word is buffered are given in Kiewa-MQD interface, section 1.3. Word order
+and content are never affected.
 
 6.6 Limits port
 ---------------
@@ -526,8 +525,8 @@ A reset of ``clk_core`` alone has these effects:
   and four ``hclk`` cycles after the assertion. Every other access pending at
   the reset ends with ERROR and is never performed later.
 - STATUS bit 0 rises up to one ``clk_core`` and three ``hclk`` cycles after
-  the sweep ends, and an access made within that time of the end may see
-  either outcome.
+  the sweep ends, and an access made within that time before or after the
+  end may see either outcome.
 - The pass-through registers are not reset.
 
 A reset of ``hclk`` alone clears the AHB slave and aborts a pending access.

@@ -254,14 +254,10 @@ same trunk exceptions.
   power-up state of the `hclk` reset synchronizer, which is not proven for
   every state. If `clk_core` stops while the crossing's reset handshake is
   pending, a core access now waits until it runs again.
-- While the output FIFO is nearly empty, a word that is placed in it (the
-  choice is made before `out_tready` is known) leaves two cycles later than
-  through the bypass, 13 cycles against 11. Counting every cycle with
-  `out_tvalid` low while such a word is inside, the unit bench of the output
-  buffer sees 2, 70 and 224 such cycles at input gap rates of 0.5, 0.2 and
-  0.05; it counts only words taken two or more edges earlier, and those see
-  none. The top-level drain case checks latency only, and `LANES` = 3 is
-  tested by the unit bench alone.
+- While the output FIFO is nearly empty, `out_tvalid` can be low for a
+  cycle with a word inside (Kiewa-MQD interface, section 1.3). The top-level
+  drain case checks latency only, and `LANES` = 3 is tested by the output
+  buffer's unit bench alone.
 - The drain case and the first-access cases are part of the `backpressure`
   and `core_reset` runs, and the first-cycle AHB accesses part of the
   `hclk_reset` run, since the sign-off bench allows at most 12 runs. Their
